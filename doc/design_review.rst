@@ -1,0 +1,189 @@
+Simeulue-CSE design review
+==========================
+
+Before any design work the plan was reviewed by readers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it step by step, recomputed its budgets and reported only faults that they
+could show. The table keeps each fault with its failing case, its fix and the
+test or run that covers it. The changes that came out of the fixes were then
+reviewed the same way (rows S1 to S6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's SRAM models OR a write into the old word and drive X on
+       ``rd_out`` in any cycle without ``ce_in``. An RW1C clear never clears
+       and leaves a bad codeword, and a template entry that issue holds turns
+       to X a cycle after its read.
+     - high
+     - A two-entry holding register behind each template macro, so no logic
+       reads ``rd_out`` late. Sign-off's simulations correct the OR, and our
+       four-state simulations use overwrite models.
+     - ``+test=hazard`` (an entry held at issue for three cycles), the
+       four-state reset simulation after a template clear
+   * - R2
+     - PF 0 has NumVFs 8 and VF Enable set. After a PF 0 FLR the host reads
+       VF Enable as 0, yet VF 3 still decodes and completes successfully, and
+       no VF Enable event is sent.
+     - high
+     - The SR-IOV registers are flops that the decoder reads directly. A PF
+       FLR reloads them from the template and sends a VF Enable event when VF
+       Enable was set.
+     - ``+test=flr``
+   * - R3
+     - A Bus Master Enable write to VF 5, decoded just before a VF Enable
+       clear took effect, waits out the sweep and then sets the bit in the
+       fresh slot of a VF that is gone. A status-set issued at ``k`` writes
+       its old word at ``k+6`` over a sweep write made at ``k+4``.
+     - high
+     - Issue holds after a write with the FLR or VF Enable code until it is
+       applied, a sweep starts only when all earlier operations have written
+       back, and issue checks again that the function exists.
+     - ``+test=flr``, ``model/murphi/cse_bank_pipeline.m``
+   * - R4
+     - Command, a 64-bit BAR, Device Control, MSI-X control, SR-IOV Control,
+       NumVFs and a 64-bit VF BAR already need nine slots. The ninth reads
+       back its template value, so a VF BAR cannot be placed above 4 GB.
+     - medium
+     - A PF register file at the hub for the SR-IOV capability registers and
+       First VF Offset. The slots keep the header, PCIe, MSI-X and AER
+       dwords.
+     - ``+test=model`` (every VF BAR, System Page Size and a 64-bit PF BAR
+       pair written and read back)
+   * - R5
+     - The plan said in one place that requests wait during initialisation
+       and in another that they are retried, so a configuration read either
+       waited about 2 us or completed with CRS.
+     - medium
+     - Decode marks configuration requests for CRS and status-sets for
+       dropping until initialisation ends, and both pass issue in order
+       without a bank operation. Only function sweeps make operations wait.
+     - ``+test=init``
+   * - R6
+     - ``rst_n`` falls before edge E while ``req_ready`` is high from its
+       flop. The transfer completes at E, the same edge that clears the input
+       registers, and the request is lost.
+     - medium
+     - Each ready and valid output is its flop gated by its domain's reset
+       input. The reset inputs get input delays and the path is timed.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - R7
+     - A one-cycle ``presetn`` pulse during a pending template read lets the
+       APB side raise a new request, and the core answers it with the old
+       read. A ``rst_n`` pulse shorter than a ``pclk`` period can go unseen by
+       the APB side.
+     - medium
+     - On the APB reset the core drops a pending request and returns its
+       acknowledge to zero, and the APB side waits for that after its
+       reset. Each reset lasts at least three ``pclk`` periods.
+     - ``+test=reset_apb``, ``+test=reset_core``,
+       ``model/murphi/cse_apb_handshake.m``
+   * - R8
+     - Initialisation in 2,100 cycles needs 16 words a cycle, but the two
+       operation buses carry two, so it would take 16,384 cycles and a PF FLR
+       4,096.
+     - medium
+     - A sweep command broadcast on the spine, after which each bank writes
+       its share from a local address counter without a read.
+     - ``+test=init`` and ``+test=flr``, which check the cycle counts
+   * - R9
+     - All four PFs sat in bank 0, so status-sets to PF 0 to PF 3 in turn
+       beside configuration traffic to other banks ran at half rate, although
+       they met the throughput condition.
+     - medium
+     - ``bank = vf[3:0] ^ {pf, 2'b00}``, which puts the PFs in banks 0, 4, 8
+       and 12.
+     - ``+test=workload``
+   * - R10
+     - With single-port banks, an access issued three cycles after a
+       read-modify-write to the same bank waited for the port. Random traffic
+       that met the throughput condition lost about one access in eight.
+     - high
+     - A two-entry write buffer per bank with forwarding. Reads take the port
+       first, the hub holds only when a buffer would overflow, and the
+       specification states the single-port limit in the throughput
+       condition.
+     - ``+test=workload`` (2.0 accesses a cycle), ``+test=hazard`` (the
+       five-write burst)
+   * - R11
+     - A spare station between a bank's read and its write-back moves the
+       write of an operation issued at ``k`` to ``k+7``, and an access to the
+       same slot issued at ``k+4`` reads the old word.
+     - medium
+     - A spare station goes only before the bank input register or on the
+       return path, and the interlock window follows the read-to-write
+       distance.
+     - ``model/murphi/cse_bank_pipeline.m``, ``+test=hazard`` and
+       ``+test=latency`` at the final stage count
+   * - R12
+     - A VF FLR scanned all 128 template entries of the image to find eight
+       slots, and issue held all banks for at least 128 cycles.
+     - medium
+     - A slot table in flops per PF and image, written at template load, so
+       a VF FLR takes about 20 cycles.
+     - ``+test=flr`` (a VF FLR amid traffic to other functions)
+   * - S1
+     - Eight slots cannot hold a PF's registers. With only the SR-IOV
+       registers in flops, a PF with two 64-bit BARs and AER still has 14
+       writable dwords for its eight slots.
+     - medium
+     - 20 registers of 32 bits per PF, which the template assigns to dwords.
+       Registers 0, 1 and 2 have the fixed uses that the decoder needs.
+     - ``+test=apb``, ``+test=model``
+   * - S2
+     - While the sweep of PF 1's VFs runs, the host sets VF Enable and clears
+       it again. Only operations that needed a bank were held, so the second
+       clear asked for a sweep while the first was still running.
+     - high
+     - From the issue of a write that starts a sweep until the sweep ends,
+       issue holds all operations that need a bank slot or a PF register in
+       both streams, and APB writes to the PF registers wait.
+     - ``+test=flr``
+   * - S3
+     - A VF FLR write finds a double error in its slot and completes with
+       completer abort without writing. Issue waited for a value that was not
+       applied and stopped, with the event entry still reserved.
+     - high
+     - The hold ends on any outcome of the write. On an abort the event entry
+       is released with no event and no sweep.
+     - ``+test=ecc``
+   * - S4
+     - The FLR code covers the whole Device Control dword, so a driver that
+       only changed Max Payload Size reset its function and sent an FLR
+       event.
+     - high
+     - The FLR event and sweep follow only a write in which an enabled byte
+       sets Initiate FLR (``be[1]`` and ``data[15]``). Other writes free the
+       event entry.
+     - ``+test=flr``
+   * - S5
+     - The decoder placed PF ``p`` at ``pf0_rid + p``, but nothing supplied
+       ``pf0_rid``. After enumeration on bus 0x3A all requests completed with
+       unsupported request.
+     - high
+     - A captured bus register, loaded from ``rid[15:8]`` by a configuration
+       write that decodes to a PF, with PFs found at functions 0 to 3 on any
+       bus. APB can also read and write it.
+     - ``+test=decode``
+   * - S6
+     - The host sets VF Enable and reads VF 1 in the next cycle. The read is
+       decoded before the write is applied at issue, so it completes with
+       unsupported request and the VF looks absent.
+     - medium
+     - A configuration write that decodes to PF register 0 or 1 holds decode
+       of the next configuration request until it is applied. Status-sets are
+       judged only at issue.
+     - ``+test=decode``
+
+The reviewers also recomputed these parts of the plan and found them sound:
+the 11-cycle latency table, the macro sizes, the pin positions and
+orientations, the 242.6 um tier in a 250 um core, the 53% utilisation
+arithmetic, the pin counts per edge, the SRAM and port timing budgets at SS,
+the merge equations and the routing-ID formula.
