@@ -82,7 +82,9 @@ reviewed the same way (rows S1 to S6).
      - medium
      - On the APB reset the core drops a pending request and returns its
        acknowledge to zero, and the APB side waits for that after its
-       reset. Each reset lasts at least three ``pclk`` periods.
+       reset. ``presetn`` lasts at least three ``pclk`` periods and ``rst_n``
+       at least five, since the handshake model showed three too short for
+       ``rst_n``.
      - ``+test=reset_apb``, ``+test=reset_core``,
        ``model/murphi/cse_apb_handshake.m``
    * - R8

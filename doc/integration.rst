@@ -54,8 +54,11 @@ active low. The chip must follow these rules:
   and ready outputs on both the west and the east edge directly.
 * Each reset may be asserted alone, at any time, in mid-traffic. What that
   does at the ports is given in the interface specification (section Resets).
-* Each reset must stay asserted for at least three ``pclk`` periods (30 ns),
-  so that the other domain sees it.
+* ``presetn`` must stay asserted for at least three ``pclk`` periods (30 ns)
+  and ``rst_n`` for at least five (50 ns), so that the other domain sees it.
+  ``rst_n`` needs the longer pulse because the APB side takes up to three
+  ``pclk`` edges to see it and then drops its request, which the core needs
+  three more ``clk`` edges to see.
 * At power-up both resets are asserted together, with both clocks running.
 
 After ``rst_n`` the engine is uninitialised and answers configuration requests

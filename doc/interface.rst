@@ -403,7 +403,7 @@ pipeline.
    * - a configuration request and a status-set to one slot, accepted in different cycles
      - in acceptance order
    * - a configuration request and a status-set to one bank or one template macro in the same cycle
-     - the configuration request goes first and the status-set waits one cycle
+     - the configuration request goes first; the status-set waits for a cycle in which no configuration request takes that bank or macro, so a run of configuration requests to one bank holds it for the length of the run
    * - any access to a function while it is being reset
      - an access accepted before the write that started the reset is applied before the reset; an access accepted after it waits and is applied after the reset
    * - a configuration access right behind a write to SR-IOV Control or NumVFs of a PF
@@ -452,7 +452,7 @@ One configuration access and one status-set are accepted in every cycle
   full rate,
 * no sweep is running and no write that can start one is in flight, and no
   configuration write to a PF's SR-IOV Control or NumVFs dword is in flight
-  (it holds the configuration stream for three cycles),
+  (it holds decode for three cycles),
 * no APB access is under way (an APB access takes priority at a template
   macro or at issue, and costs the stream that cycle).
 
@@ -461,6 +461,11 @@ issued to its bank and assuming no later reads, the bank's two-entry write
 buffer would have to hold more than two words. A read takes the bank's port
 in the cycle it needs it, and a write-back waits in the buffer for a cycle
 without a read.
+
+Requests accepted in one cycle on the two west ports travel to issue as a
+pair, so a configuration request that waits at issue also holds the
+status-sets accepted with it or after it, and the reverse. The order rules
+above hold all the same.
 
 While ``cpl_ready`` is low, completions wait in a queue of 16 entries.
 ``req_ready`` is low whenever the requests in flight and the completions
@@ -505,8 +510,9 @@ No port accepts or offers a transfer while the logic behind it is in reset.
 The APB side accepts a new access only once it has seen the core's
 handshake at idle, so an access in the first APB cycle after ``presetn`` rises
 waits, and is answered correctly, not with the reply to an older access.
-Each reset must last at least three ``pclk`` periods, so that the other
-domain sees it.
+``presetn`` must last at least three ``pclk`` periods and ``rst_n`` at least
+five (50 ``clk`` cycles), so that the other domain sees each reset and the
+handshake is idle again before the reset ends.
 
 APB registers
 -------------
@@ -559,11 +565,11 @@ is in reset.
    * - 0x0020
      - DEBUG_DATA
      - RO
-     - reading it reads the selected slot: [31:0] the corrected value, or the stored data bits when the word has an uncorrectable error
+     - reading it reads the selected slot: [31:0] the corrected value (not defined when the word has an uncorrectable error)
    * - 0x0024
      - DEBUG_CHECK
      - RO
-     - [6:0] check bits and [8] uncorrectable flag of the last DEBUG_DATA read
+     - [6:0] the check bits and parity of the corrected value of the last DEBUG_DATA read, as the encoder forms them (doc/plan.rst), and [8] its uncorrectable flag
    * - 0x0200 to 0x03FC
      - PF_REG
      - RW

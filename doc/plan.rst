@@ -197,10 +197,10 @@ entries that issue keeps while it holds an operation.
 SEC-DED code
 ~~~~~~~~~~~~
 
-The state word is a Hamming (38,32) code with an overall parity bit. All-zero
-data encodes to all-zero check bits, so a zero word is a valid codeword. The
-codeword bit numbers below are the ones used by ``INJECT_LOW``,
-``INJECT_HIGH`` and ``DEBUG_CHECK``.
+The state word is a Hamming code with an overall parity bit, 32 data bits and
+seven check bits. All-zero data encodes to all-zero check bits, so a zero word
+is a valid codeword. The codeword bit numbers below are the ones used by
+``INJECT_LOW``, ``INJECT_HIGH`` and ``DEBUG_CHECK``.
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +210,43 @@ codeword bit numbers below are the ones used by ``INJECT_LOW``,
    * - [31:0]
      - data ``d[31:0]``
    * - [37:32]
-     - Hamming check bits ``c[5:0]``
+     - check bits ``c[5:0]``
    * - [38]
-     - overall parity ``p``, the XOR of bits [37:0]
+     - overall parity ``p``
 
-The check bits are defined on Hamming positions 1 to 38. Check bit ``c[i]``
-takes position ``2**i`` (1, 2, 4, 8, 16 and 32), and the data bits fill the
-other positions in ascending order, so ``d[0]`` is at position 3, ``d[1]`` to
-``d[3]`` at 5 to 7, ``d[4]`` to ``d[10]`` at 9 to 15, ``d[11]`` to ``d[25]`` at
-17 to 31 and ``d[26]`` to ``d[31]`` at 33 to 38. ``c[i]`` is the XOR of the data
-bits whose position has bit ``i`` set.
+Each data bit has a six-bit column, and ``c[j]`` is the XOR of the data bits
+whose column has bit ``j`` set. The columns of ``d[14:0]`` are the fifteen
+values with two bits set, and those of ``d[31:15]`` are seventeen values with
+three bits set (every three-bit value but 000111, 111000 and 001011). As masks
+over ``d[31:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check bit
+     - data mask
+   * - ``c[0]``
+     - 0x007F_801F
+   * - ``c[1]``
+     - 0x1F81_81E1
+   * - ``c[2]``
+     - 0xE38E_0E22
+   * - ``c[3]``
+     - 0x6CB2_3244
+   * - ``c[4]``
+     - 0xB554_D488
+   * - ``c[5]``
+     - 0xDA69_6910
+
+No check bit covers more than 14 data bits, so each parity tree is four
+levels deep, which matters because correction and merge share one cycle. A
+data bit with a three-bit column already appears an even number of times
+across data and check bits, so ``p`` needs to cover only ``d[14:0]`` to make
+the parity of all 39 bits even.
 
 On a read the decoder forms the syndrome ``s`` (stored check bits XOR
-recomputed ones) and the parity ``e`` of all 39 bits.
+recomputed ones) and the parity ``e`` of all 39 bits. It flips a data bit as
+soon as ``s`` equals that bit's column, without waiting for the parity tree.
 
 .. list-table::
    :header-rows: 1
@@ -234,17 +258,14 @@ recomputed ones) and the parity ``e`` of all 39 bits.
      - 0
      - no error
    * - 1
-     - 0
-     - the parity bit is wrong, data used as read, counted as corrected
+     - 0, one bit set, or a data column
+     - single error, corrected (the data bit is flipped if ``s`` names one) and counted
    * - 1
-     - 1 to 38
-     - single error at position ``s``, corrected and counted
-   * - 1
-     - 39 to 63
-     - uncorrectable
+     - any other value
+     - three or more errors, uncorrectable
    * - 0
      - not 0
-     - double error, uncorrectable
+     - double error, uncorrectable (a data bit may be flipped, but the word is not used)
 
 Pipeline and latency
 --------------------
@@ -330,15 +351,20 @@ These rules decide who goes first:
 * When a configuration access and a status-set reach the same slot in the
   same cycle, the configuration access issues first.
 * When they need the same bank or the same template macro in the same cycle,
-  the configuration access goes first and the status-set waits one cycle. Two
+  the configuration access goes first and the status-set waits. A run of
+  configuration accesses to one bank holds a status-set to that bank for the
+  length of the run (the pipeline model shows no other bound). Two
   operations do not issue to one bank in one cycle.
 * An APB access that needs a template port or an issue slot takes it, and the
   traffic stream that wanted it waits that cycle.
 
 A bank has one port, and a read-modify-write uses it twice. Reads take the port
-first. A merged word whose write-back cycle meets a read goes into the bank's
-two-entry write buffer and is written, oldest first, in the next cycle without
-a read. A read of an address held in the buffer returns the newest buffered
+first. A merged word whose write-back cycle meets a read, or finds older
+words still buffered, goes into the bank's two-entry write buffer, which is
+written oldest first in cycles without a read. Writing a new word straight to
+the macro while an older one still waits would let the older word land later
+and undo it, so a merged word goes straight to the macro only when the buffer
+is empty. A read of an address held in the buffer returns the newest buffered
 word. The hub tracks the reads and write-backs it has issued to each bank, and
 holds an operation only when, assuming no further reads, the bank's buffer
 would have to hold more than two words.
@@ -568,9 +594,17 @@ domain are their flops gated by that domain's reset input, so no port accepts
 or offers a transfer at the first edge of a reset. When the core sees the APB
 reset it drops a pending APB request and returns its acknowledge to zero. After
 its reset the APB side accepts nothing until it sees that acknowledge at
-zero. A reset must last at least three ``pclk`` periods, because a pulse that
-spans three ``pclk`` edges is sampled cleanly at least twice by the other
-domain's two-flop synchroniser, even when the first sample goes metastable.
+zero. ``presetn`` must last at least three ``pclk`` periods, because a pulse
+that spans three ``pclk`` edges is sampled cleanly at least twice by the core's
+two-flop synchroniser, even when the first sample goes metastable. ``rst_n``
+must last at least five. The APB side takes up to three ``pclk`` edges to see
+a core reset and drops its request one edge later, and the core needs three
+more ``clk`` edges to see the request low. With a shorter ``rst_n`` the core
+can come out of reset, see a stale request high and serve an access that the
+APB side has already failed (the handshake model in doc/model.rst found
+this). The held APB address and data are not cleared by ``presetn``, and the
+core's reply register is not cleared by ``rst_n``, so an access cut by a reset
+takes effect once, with its own address and data, or not at all.
 
 A core reset clears all valid bits, pointers and counters, the captured bus
 number and the initialised state. The state banks, the template macros, the PF
