@@ -51,6 +51,7 @@
   "bench": {
     "top": "simeulue_cse_tb",
     "files": [
+      "tb/cse_tb_pkg.sv",
       "tb/simeulue_cse_tb.sv"
     ],
     "inc": [
@@ -59,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=reset_core",
       "+test=reset_apb",
