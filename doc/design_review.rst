@@ -5,8 +5,9 @@ Before any design work the plan was reviewed by readers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it step by step, recomputed its budgets and reported only faults that they
 could show. The table keeps each fault with its failing case, its fix and the
-test or run that covers it. The changes that came out of the fixes were then
-reviewed the same way (rows S1 to S6).
+test or run that covers it. A second reading of the plan gave rows S1 to S6,
+and the model checking of the pipeline and the APB handshake gave rows M1
+and M2.
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +141,10 @@ reviewed the same way (rows S1 to S6).
        Registers 0, 1 and 2 have the fixed uses that the decoder needs.
      - ``+test=apb``, ``+test=model``
    * - S2
-     - While the sweep of PF 1's VFs runs, the host sets VF Enable and clears
-       it again. Only operations that needed a bank were held, so the second
-       clear asked for a sweep while the first was still running.
+     - PF 0 and PF 1 both have VFs enabled. The host clears VF Enable of
+       PF 0 and, ten cycles into that sweep, of PF 1. SR-IOV Control is a PF
+       register, so the second write needed no bank and passed issue while
+       the only sweep engine was busy, and PF 1's VFs kept their old state.
      - high
      - From the issue of a write that starts a sweep until the sweep ends,
        issue holds all operations that need a bank slot or a PF register in
@@ -164,7 +166,8 @@ reviewed the same way (rows S1 to S6).
      - The FLR event and sweep follow only a write in which an enabled byte
        sets Initiate FLR (``be[1]`` and ``data[15]``). Other writes free the
        event entry.
-     - ``+test=flr``
+     - ``+test=model`` (Device Control writes with ``be[1]`` or bit 15
+       alone, and a Device Status clear with byte enables 0100), ``+test=flr``
    * - S5
      - The decoder placed PF ``p`` at ``pf0_rid + p``, but nothing supplied
        ``pf0_rid``. After enumeration on bus 0x3A all requests completed with
@@ -183,6 +186,26 @@ reviewed the same way (rows S1 to S6).
        of the next configuration request until it is applied. Status-sets are
        judged only at issue.
      - ``+test=decode``
+
+   * - M1
+     - The handshake model resets the core for three ``pclk`` periods while
+       an APB request is raised. The APB side fails the access, but the core
+       leaves reset before it sees the request fall, and serves it.
+     - medium
+     - ``rst_n`` lasts at least five ``pclk`` periods (an integration rule),
+       the held APB words survive ``presetn`` and the core's reply survives
+       ``rst_n``.
+     - ``model/murphi/cse_apb_handshake.m``, ``+test=reset_core``
+   * - M2
+     - The pipeline model issues a configuration read to one bank in every
+       cycle beside a status-set to the same bank. The status-set waits for
+       as long as the reads go on, where the specification said one cycle.
+     - low
+     - None in the design, since error logging queues its own events and
+       configuration traffic to one bank does not last. The specification
+       now states the wait.
+     - ``model/murphi/cse_bank_pipeline.m`` (bounded wait once the reads
+       stop)
 
 The reviewers also recomputed these parts of the plan and found them sound:
 the 11-cycle latency table, the macro sizes, the pin positions and

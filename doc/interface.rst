@@ -355,8 +355,8 @@ dword's new value:
      - the write has at least one enabled byte
      - when this write takes VF Enable (PF register 0, bit 0) of a PF from 1 to 0, the PF's VFs are reset (below); a code 4 dword of a VF sends the event only, and an APB write to PF_REG starts no reset
 
-No event is sent for a write that completes with CA, or for a write to a
-function that no longer exists. An FLR or VF Enable write that completes
+No event is sent for a write that completes with CA or CRS, or for a write
+to a function that no longer exists. An FLR or VF Enable write that completes
 with CA starts no reset, and the traffic behind it goes on. Events leave in the order of the writes
 that cause them, and none is ever dropped. While ``evt_ready`` is low the
 event queue fills, and a write that would need an event waits at issue, which
@@ -494,6 +494,9 @@ Each domain has its own synchronous reset. ``req_ready``, ``sts_ready``,
 ``cpl_valid`` and ``evt_valid`` are low while ``rst_n`` is low, and
 ``apb_pready`` is low while ``presetn`` is low, whatever their flops hold.
 No port accepts or offers a transfer while the logic behind it is in reset.
+The core leaves reset one cycle after ``rst_n`` rises, so ``req_ready`` and
+``sts_ready`` are first high after the second rising edge of ``clk`` at which
+``rst_n`` is high.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -501,7 +504,7 @@ No port accepts or offers a transfer while the logic behind it is in reset.
    * - reset
      - effect
    * - ``rst_n`` low, ``presetn`` high
-     - every request in flight is discarded, with no completion and no event; the banks, the template macros and the slot and register tables keep their contents, but the engine returns to the uninitialised state (``BUS``, INJECT, ECC_COUNT and DEBUG_SELECT are reset, and the slots, the PF registers and the template staging register keep their contents), so firmware must run the initialisation sweep again; an APB access that reaches the core while it is in reset completes at once with ``apb_pslverr`` and ``apb_prdata`` zero
+     - every request in flight is discarded, with no completion and no event; the banks, the template macros and the slot and register tables keep their contents, but the engine returns to the uninitialised state (``BUS``, INJECT, ECC_COUNT and DEBUG_SELECT are reset, and the slots, the PF registers and the template staging register keep their contents), so firmware must run the initialisation sweep again; an APB access made while the APB side sees the core in reset completes without waiting for the core, after at most one wait state, with ``apb_pslverr`` set and ``apb_prdata`` zero
    * - ``presetn`` low, ``rst_n`` high
      - the core drops an APB access that it has not answered and returns its handshake to idle; traffic on the config and status ports goes on unchanged; an APB write that was not answered may or may not have been applied
    * - both

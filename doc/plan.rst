@@ -140,6 +140,14 @@ registers. A PF's eight slots then hold Command and Status, Device Control and
 Status, Link Control and Status, MSI-X Message Control, the two AER status
 registers and two more. A VF has only its eight slots.
 
+Issue registers each write for the register file (a one-hot register select
+with a keep and a set mask) and the register merges it one cycle later, so the
+issue decision reaches a few command flops instead of 2,560 register bits. To
+keep the order that a merge at issue would give, the completion reads the
+register one cycle after issue too, decode reads VF Enable and NumVFs as they
+will be after the coming edge, and issue holds a VF access for one cycle when
+a write that changes its PF's VF Enable or NumVFs has still to land.
+
 Two tables in flops tell the sweeps which template entries to use. The slot
 table holds, per PF and image, the dword of each slot and a valid bit (512
 flops). The register table holds, per PF, the dword of each register and a
@@ -345,6 +353,16 @@ compares the operation that is about to issue against the six operations
 issued in the last three cycles (two streams), which is a one-cycle loop at the
 hub that no pipelining can cut. The skid buffers of the west port take the hold
 back to the port, so the ready outputs still come from flops.
+
+To keep that loop short, issue works out its inputs a cycle ahead. The
+template register of the next cycle holds either the entry that stays or the
+one that the template store loads, so issue compares both against the history
+of the next cycle (this cycle's slot writes and the two newest entries), checks
+that both functions exist, and keeps the answers in flops. The load picks
+between the two at the end of the cycle. Whether each bank's write buffer is
+full is kept in flops the same way. The decision itself then starts from flops
+only. An APB access reserves the issue slot in the same way, for a cycle whose
+state will let it go, and takes the slot from that reservation.
 
 These rules decide who goes first:
 
@@ -591,7 +609,12 @@ an asynchronous reset. What a reset of one domain does at the ports is given in
 the interface specification (section Resets). Inside, each domain's reset
 state is synchronised into the other. The ready and valid outputs of each
 domain are their flops gated by that domain's reset input, so no port accepts
-or offers a transfer at the first edge of a reset. When the core sees the APB
+or offers a transfer at the first edge of a reset. The core logic itself is
+reset from one flop that registers ``rst_n`` at the hub, because the pin
+arrives late in the cycle and would otherwise have to reach about 1,000 reset
+flops across the block within it. The pin then loads only that flop and the
+four output gates, and the core leaves reset one cycle after ``rst_n`` rises.
+When the core sees the APB
 reset it drops a pending APB request and returns its acknowledge to zero. After
 its reset the APB side accepts nothing until it sees that acknowledge at
 zero. ``presetn`` must last at least three ``pclk`` periods, because a pulse
