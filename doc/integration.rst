@@ -50,8 +50,9 @@ active low. The chip must follow these rules:
 * Each reset is driven from a flop on its own clock, so that it is asserted
   and released synchronously, and arrives within the input delay that the
   plan gives for it (section Timing budgets). The budget for ``rst_n`` is
-  tighter than that of the request ports, because ``rst_n`` gates the valid
-  and ready outputs on both the west and the east edge directly.
+  100 ps, tighter than that of the request ports, because ``rst_n`` gates the
+  valid and ready outputs on both the west and the east edge directly, so its
+  flop must sit beside the block's west edge.
 * Each reset may be asserted alone, at any time, in mid-traffic. What that
   does at the ports is given in the interface specification (section Resets).
 * ``presetn`` must stay asserted for at least three ``pclk`` periods (30 ns)

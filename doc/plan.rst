@@ -878,7 +878,7 @@ first to get them.
      - 5.475 ns
    * - ``rst_n``
      - ``clk``
-     - 200 ps
+     - 100 ps
      -
      - see below
    * - ``presetn``
@@ -891,9 +891,14 @@ The requirements give no output delay for the APB outputs and no input delay
 for the resets. We use half the ``pclk`` period for the APB outputs and for
 ``presetn``. ``rst_n`` gates the valid and ready outputs directly, so it has a
 timed path from the west pin through one gate to each of them. The tightest is
-``evt_valid`` on the east edge, with 1,000 - 200 - 550 - 25 = 225 ps for about
-250 um of wire and the gate. With the 400 ps of the request ports it would have
-25 ps, which is why ``rst_n`` must arrive within 200 ps of the clock edge.
+``evt_valid`` on the east edge, with 1,000 - 100 - 550 - 25 = 325 ps for
+about 260 um of wire and the gate. The first placements showed 225 ps (a
+200 ps budget) to be too little once the gate and the output buffer are
+counted, and with the 400 ps of the request ports it would have 25 ps. So
+``rst_n`` must come from a flop beside the west edge and arrive within 100 ps
+of the clock edge. Inside the block the reset is registered once and the
+registered copy resets the flops, so only the four gated outputs see the raw
+pin.
 
 Inside the block each cycle has one main cost. The distances below are for the
 planned floorplan and the SRAM figures are estimates from the typical-only

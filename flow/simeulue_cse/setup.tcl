@@ -1,0 +1,87 @@
+# Simeulue-CSE flow settings
+
+# design
+set design(platform) $::env(FLOW_HOME)/platforms/asap7
+set design(macros) {fakeram7_2048x39 fakeram_256x128}
+
+# libraries
+# Mapping uses the flavours in libraries(flavours), the first of which gives
+# the flops. SLVT is loaded but kept out of mapping and placement repair, so
+# that its share stays well under the quarter of the cells that the NIC's
+# leakage budget allows.
+set libraries(flavours) {LVT RVT}
+set libraries(all_flavours) {LVT RVT SLVT}
+set libraries(tech_lef) $design(platform)/lef/asap7_tech_1x_201209.lef
+
+# synthesis
+set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_speed.script
+set synth(carry_map) $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set synth(clock_period) 1000
+set synth(driver) BUFx2_ASAP7_75t_L
+set synth(load) 3.9
+set synth(dont_use) {
+    *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+    DFFHQx4* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*
+}
+set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
+set synth(pass_buffer) {BUFx2_ASAP7_75t_L A Y}
+
+# floorplan
+set floorplan(utilisation) 0.53
+set floorplan(aspect) 2.0
+set floorplan(site) asap7sc7p5t
+set floorplan(core_margin) 1.08
+set floorplan(bank_pattern) {g_channel\[(\d+)\]\.g_bank\[(\d+)\]}
+set floorplan(template_pattern) {g_macro\[(\d+)\]}
+set floorplan(channel_min) 19.0
+set floorplan(template_gap) 7.0
+set floorplan(macro_halo) 1.0
+set floorplan(mouth_depth) 8.0
+set floorplan(apb_channel) 1
+set floorplan(test_channel) 1
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance) 25
+set floorplan(pin_layer_horizontal) M4
+set floorplan(pin_layer_vertical) M5
+
+# routing
+set routing(signal_layers) M2-M7
+set routing(clock_layers) M4-M7
+set routing(power_layers) {M8 M9}
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m5_offset) 0.3
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 10.8
+set pdn(m6_offset) 0.513
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 0.128
+set pdn(m7_pitch) 21.6
+set pdn(m7_offset) 2.0
+set pdn(m8_width) 1.6
+set pdn(m8_spacing) 0.32
+set pdn(m8_pitch) 43.2
+set pdn(m8_offset) 4.0
+set pdn(m9_width) 1.6
+set pdn(m9_spacing) 0.32
+set pdn(m9_pitch) 43.2
+set pdn(m9_offset) 4.0
+set pdn(m6_m7_cut_pitch) 0.078
+set pdn(m8_m9_cut_pitch) 0.114
+
+# placement
+set place(density) 0.62
+set place(pad_left) 1
+set place(pad_right) 1
+set place(detail_pad) 0
+set place(slew_margin) 20
+set place(cap_margin) 20
+set place(setup_margin) 10
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* *_SL}
