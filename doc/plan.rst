@@ -144,9 +144,14 @@ Issue registers each write for the register file (a one-hot register select
 with a keep and a set mask) and the register merges it one cycle later, so the
 issue decision reaches a few command flops instead of 2,560 register bits. To
 keep the order that a merge at issue would give, the completion reads the
-register one cycle after issue too, decode reads VF Enable and NumVFs as they
-will be after the coming edge, and issue holds a VF access for one cycle when
-a write that changes its PF's VF Enable or NumVFs has still to land.
+register one cycle after issue too, and issue holds a VF access for one cycle
+when a write that changes its PF's VF Enable or NumVFs has still to land.
+Decode keeps its own copy of the write that set the decode barrier and merges
+it into VF Enable or NumVFs in the cycle after issue, so the request behind
+the barrier is decoded against the new values. Other writes to these registers
+and to First VF Offset (over APB, from a sweep, or a configuration write to
+First VF Offset) reach decode one cycle after they merge, while issue still
+checks existence against the merged values.
 
 Two tables in flops tell the sweeps which template entries to use. The slot
 table holds, per PF and image, the dword of each slot and a valid bit (512

@@ -185,11 +185,15 @@ module cse_completion (
   assign read_pointer_now = !spare_read_q ? read_pointer : read_pointer == 4'(SPARE - 1) ? 4'd0 : read_pointer + 4'd1;
   assign spare_empty = spare_count_now == 4'd0;
 
-  // The port valid is gated by the reset pin itself. Inside we pop on the flop
-  // alone, which is safe because the logic is reset a cycle after rst_n falls
-  // and a reset lasts several cycles.
+  // The port valid is a copy of the head valid that drives only the output gate,
+  // so that the flop and the gate sit at the east pins where rst_n's long wire
+  // ends. Its next state is written without an enable, which keeps synthesis from
+  // merging the two. Inside we pop on the head valid alone, which is safe because
+  // the logic is reset a cycle after rst_n falls and a reset lasts several cycles.
+  logic port_valid;
+
   assign incoming = last_valid & !last.debug;
-  assign cpl_valid = head_valid & port_rst_n;
+  assign cpl_valid = port_valid & port_rst_n;
   assign pop = head_valid & cpl_ready;
   assign head_take = !head_valid | pop;
   assign head_load = head_take & (!spare_empty | incoming);
@@ -197,12 +201,14 @@ module cse_completion (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      port_valid <= 1'b0;
       spare_read_q <= 1'b0;
       spare_write_q <= 1'b0;
     end else begin
       if (head_take) begin
         head_valid <= !spare_empty | incoming;
       end
+      port_valid <= !spare_empty | incoming | (port_valid & !cpl_ready);
       spare_read_q <= head_take & !spare_empty;
       spare_write_q <= incoming & !(head_take & spare_empty);
     end

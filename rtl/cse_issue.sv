@@ -4,8 +4,9 @@
 // three cycles or its bank's write buffer could overflow, a half that needs state waits
 // during a sweep or behind a write that can start one, and a coded write waits for
 // event queue room. The decision also stalls the pipe behind it in the same cycle,
-// so everything it reads comes straight from flops, and an APB access takes the slot
-// only in a cycle that it reserved the cycle before.
+// so we prepare its inputs a cycle ahead: the slot hazard, the full buffer and the
+// existence of the function are judged for the template register of the next cycle
+// and kept in flops, and an APB access takes the slot only in a cycle it reserved.
 module cse_issue (
   input  logic             clk,
   input  logic             rst_n,
@@ -45,13 +46,27 @@ module cse_issue (
   input  logic [10:0]      head_status_addr,
   input  logic [31:0]      head_status_we,
 
+  // Template register of the next cycle, when it loads
+  input  logic             head_load,
+  input  logic             next_config_is_vf,
+  input  logic [1:0]       next_config_pf,
+  input  logic [9:0]       next_config_vf,
+  input  logic [3:0]       next_config_bank,
+  input  logic [10:0]      next_config_addr,
+  input  logic             next_status_is_vf,
+  input  logic [1:0]       next_status_pf,
+  input  logic [9:0]       next_status_vf,
+  input  logic [3:0]       next_status_bank,
+  input  logic [10:0]      next_status_addr,
+
   output logic             config_go,
   output logic             status_go,
   output logic             barrier_release,
 
-  // Live PF registers
-  input  logic [3:0]       vf_enable,
-  input  logic [3:0][15:0] num_vfs,
+  // VF Enable and NumVFs after this edge, and the PFs where a write landing at the
+  // edge after changes them
+  input  logic [3:0]       vf_enable_next,
+  input  logic [3:0][15:0] num_vfs_next,
   input  logic [3:0]       existence_pending,
 
   // PF register file ports, merged there a cycle later
@@ -62,6 +77,7 @@ module cse_issue (
   output logic [31:0]      a_data,
   output logic [31:0]      a_we,
   output logic [31:0]      a_clr,
+  output logic             a_access,
   output logic [1:0]       b_pf,
   output logic [4:0]       b_index,
   output logic             b_write,
@@ -145,53 +161,29 @@ module cse_issue (
   logic [2:0][3:0]  history_b_bank;
   logic [2:0][10:0] history_b_addr;
 
-  // Bank write-buffer model: fill after the reads already issued have taken the port
+  // Bank write-buffer model: fill after the reads already issued have taken the port,
+  // and whether the bank is full, both kept for the cycle ahead
   logic [15:0][1:0] buffer_fill;
-  logic [15:0][1:0] buffer_fill_next;
   logic [15:0]      writeback_due;
   logic [15:0]      bank_full;
 
   // Write-backs due three cycles after this issue come from the oldest history entry
   for (genvar b = 0; b < 16; b++) begin : g_due
     assign writeback_due[b] = (history_a_rmw[2] & (history_a_bank[2] == b)) | (history_b_rmw[2] & (history_b_bank[2] == b));
-    assign bank_full[b] = (buffer_fill[b] == 2'd2) & writeback_due[b];
   end
 
-  // Existence against the live registers
-  logic [3:0][9:0] vf_limit;
-
-  for (genvar p = 0; p < 4; p++) begin : g_limit
-    assign vf_limit[p] = num_vfs[p][15:10] != 6'd0 ? 10'd1023 : num_vfs[p][9:0];
-  end
-
+  // Judged a cycle ahead (below): slot hazard and existence of each half. A PF
+  // register write merges a cycle after its issue, so a VF access of that PF also
+  // waits one cycle when such a write changes VF Enable or NumVFs.
+  logic config_slot_busy;
+  logic status_slot_busy;
   logic config_exists;
   logic status_exists;
-
-  assign config_exists = !head_config_is_vf | (vf_enable[head_config_pf] & (head_config_vf <= vf_limit[head_config_pf]));
-  assign status_exists = !head_status_is_vf | (vf_enable[head_status_pf] & (head_status_vf <= vf_limit[head_status_pf]));
-
-  // A PF register write merges a cycle after its issue, so a VF access of that PF
-  // waits one cycle when the write changes VF Enable or NumVFs.
   logic config_existence_wait;
   logic status_existence_wait;
 
   assign config_existence_wait = !head_config_crs & head_config_is_vf & existence_pending[head_config_pf];
   assign status_existence_wait = head_status_slot & head_status_is_vf & existence_pending[head_status_pf];
-
-  // Slot interlock
-  logic config_slot_busy;
-  logic status_slot_busy;
-
-  always_comb begin
-    config_slot_busy = 1'b0;
-    status_slot_busy = 1'b0;
-    for (int j = 0; j < 3; j++) begin
-      config_slot_busy = config_slot_busy | (history_a_rmw[j] & (history_a_bank[j] == head_config_bank) & (history_a_addr[j] == head_config_addr));
-      config_slot_busy = config_slot_busy | (history_b_rmw[j] & (history_b_bank[j] == head_config_bank) & (history_b_addr[j] == head_config_addr));
-      status_slot_busy = status_slot_busy | (history_a_rmw[j] & (history_a_bank[j] == head_status_bank) & (history_a_addr[j] == head_status_addr));
-      status_slot_busy = status_slot_busy | (history_b_rmw[j] & (history_b_bank[j] == head_status_bank) & (history_b_addr[j] == head_status_addr));
-    end
-  end
 
   // APB slot. A pending access reserves the next cycle when that cycle's state will
   // let it go, and then takes the slot from the reservation flop, so the debug
@@ -260,6 +252,7 @@ module cse_issue (
   assign a_data = apb_go ? apb_slot_wdata : head_config_data;
   assign a_we = apb_go ? 32'hffff_ffff : head_config_we;
   assign a_clr = apb_go ? 32'd0 : head_config_clr;
+  assign a_access = apb_go ? !apb_debug : head_config_valid & head_config_reg;
 
   assign b_pf = head_status_pf;
   assign b_index = head_status_index;
@@ -343,9 +336,68 @@ module cse_issue (
   assign op_b_data = 32'hffff_ffff;
   assign op_b_clr = 32'd0;
 
-  // APB reservation for the next cycle. A sweep can start only from a trigger
-  // write issued now, so state_hold | trigger_issue covers the next cycle's hold,
-  // and the next cycle's history holds this cycle's issues and the two newest entries.
+  // Lookahead. The template register of the next cycle holds the entry that stays or
+  // the one that the template store loads, so we judge both against next cycle's
+  // history and PF registers and let the load pick at the end. The next history holds
+  // this cycle's slot writes and the two newest entries. Candidates are, in order,
+  // the configuration half that stays or loads, then the status half.
+  logic [3:0]       candidate_is_vf;
+  logic [3:0][1:0]  candidate_pf;
+  logic [3:0][9:0]  candidate_vf;
+  logic [3:0][3:0]  candidate_bank;
+  logic [3:0][10:0] candidate_addr;
+  logic [3:0]       candidate_busy;
+  logic [3:0]       candidate_exists;
+  logic [3:0][9:0]  vf_limit_next;
+
+  assign candidate_is_vf = {next_status_is_vf, head_status_is_vf, next_config_is_vf, head_config_is_vf};
+  assign candidate_pf = {next_status_pf, head_status_pf, next_config_pf, head_config_pf};
+  assign candidate_vf = {next_status_vf, head_status_vf, next_config_vf, head_config_vf};
+  assign candidate_bank = {next_status_bank, head_status_bank, next_config_bank, head_config_bank};
+  assign candidate_addr = {next_status_addr, head_status_addr, next_config_addr, head_config_addr};
+
+  for (genvar p = 0; p < 4; p++) begin : g_limit
+    assign vf_limit_next[p] = num_vfs_next[p][15:10] != 6'd0 ? 10'd1023 : num_vfs_next[p][9:0];
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_candidate
+    logic config_match;
+    logic status_match;
+    logic history_match;
+
+    assign config_match = (candidate_bank[c] == head_config_bank) & (candidate_addr[c] == head_config_addr);
+    assign status_match = (candidate_bank[c] == head_status_bank) & (candidate_addr[c] == head_status_addr);
+
+    always_comb begin
+      history_match = 1'b0;
+      for (int j = 0; j < 2; j++) begin
+        history_match = history_match | (history_a_rmw[j] & (history_a_bank[j] == candidate_bank[c]) & (history_a_addr[j] == candidate_addr[c]));
+        history_match = history_match | (history_b_rmw[j] & (history_b_bank[j] == candidate_bank[c]) & (history_b_addr[j] == candidate_addr[c]));
+      end
+    end
+
+    assign candidate_busy[c] = history_match | (config_slot_write & config_match) | (status_slot_write & status_match);
+    assign candidate_exists[c] = !candidate_is_vf[c] | (vf_enable_next[candidate_pf[c]] & (candidate_vf[c] <= vf_limit_next[candidate_pf[c]]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_slot_busy <= 1'b0;
+      status_slot_busy <= 1'b0;
+    end else begin
+      config_slot_busy <= head_load ? candidate_busy[1] : candidate_busy[0];
+      status_slot_busy <= head_load ? candidate_busy[3] : candidate_busy[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    config_exists <= head_load ? candidate_exists[1] : candidate_exists[0];
+    status_exists <= head_load ? candidate_exists[3] : candidate_exists[2];
+  end
+
+  // APB reservation for the next cycle, judged like the lookahead. A sweep can start
+  // only from a trigger write issued now, so state_hold | trigger_issue covers the
+  // next cycle's hold.
   logic apb_hold_next;
   logic debug_busy_next;
   logic debug_due_next;
@@ -363,8 +415,15 @@ module cse_issue (
     end
   end
 
+  // The fill after this cycle is the fill with its due write-back, less one if no
+  // read takes the port, so the issue decision only picks between two flop compares.
+  logic [1:0] debug_fill_with_due;
+  logic       debug_read_now;
+
+  assign debug_fill_with_due = buffer_fill[apb_slot_bank] + {1'b0, writeback_due[apb_slot_bank]};
+  assign debug_read_now = (config_go & config_bank_op & (head_config_bank == apb_slot_bank)) | (status_go & status_bank_op & (head_status_bank == apb_slot_bank));
   assign debug_due_next = (history_a_rmw[1] & (history_a_bank[1] == apb_slot_bank)) | (history_b_rmw[1] & (history_b_bank[1] == apb_slot_bank));
-  assign debug_full_next = (buffer_fill_next[apb_slot_bank] == 2'd2) & debug_due_next;
+  assign debug_full_next = debug_due_next & (debug_read_now ? debug_fill_with_due == 2'd2 : debug_fill_with_due == 2'd3);
 
   always_comb begin
     case (apb_slot_kind)
@@ -401,21 +460,30 @@ module cse_issue (
   end
 
   // Buffer model. The read issued now takes the port three cycles on, so the
-  // write-back due then waits in the buffer, and otherwise one word leaves.
+  // write-back due then waits in the buffer, and otherwise one word leaves. The
+  // bank compares come from flops and the issue decisions join them last.
   logic [15:0] bank_read;
 
   for (genvar b = 0; b < 16; b++) begin : g_model
     logic [1:0] fill_with_due;
+    logic [1:0] fill_next;
+    logic       due_next;
 
-    assign bank_read[b] = (a_issue & (op_a_bank_next == b)) | (b_issue & (head_status_bank == b));
+    assign bank_read[b] = (apb_go & apb_debug & (apb_slot_bank == b))
+                        | (config_go & config_bank_op & (head_config_bank == b))
+                        | (status_go & status_bank_op & (head_status_bank == b));
     assign fill_with_due = buffer_fill[b] + {1'b0, writeback_due[b]};
-    assign buffer_fill_next[b] = bank_read[b] || fill_with_due == 2'd0 ? fill_with_due : fill_with_due - 2'd1;
+    assign fill_next = bank_read[b] || fill_with_due == 2'd0 ? fill_with_due : fill_with_due - 2'd1;
+    assign due_next = (history_a_rmw[1] & (history_a_bank[1] == b)) | (history_b_rmw[1] & (history_b_bank[1] == b));
 
+    // A bank is full when its buffer holds two words and a write-back falls due
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_fill[b] <= 2'd0;
+        bank_full[b] <= 1'b0;
       end else begin
-        buffer_fill[b] <= buffer_fill_next[b];
+        buffer_fill[b] <= fill_next;
+        bank_full[b] <= (fill_next == 2'd2) & due_next;
       end
     end
   end

@@ -17,6 +17,7 @@ module cse_pf_regs (
   input  logic [31:0]      a_data,
   input  logic [31:0]      a_we,
   input  logic [31:0]      a_clr,
+  input  logic             a_access,
 
   // Port B: status-set, at issue
   input  logic [1:0]       b_pf,
@@ -35,7 +36,7 @@ module cse_pf_regs (
   input  logic [4:0]       load_index,
   input  logic [31:0]      load_data,
 
-  // Fields that decode and issue read
+  // Fields that decode, issue and the sweep read, now and after the coming edge
   output logic [3:0]       vf_enable,
   output logic [3:0][15:0] num_vfs,
   output logic [3:0][15:0] first_vf_offset,
@@ -73,22 +74,22 @@ module cse_pf_regs (
 
   logic [3:0][REGS-1:0][31:0] registers;
 
-  // Write commands. A merge keeps the bits in keep and ORs in set, so a
-  // configuration write keeps ~we & ~clr and sets data & we, an APB write
+  // Write commands. A merge keeps the bits of a keep mask and ORs in a set mask,
+  // so a configuration write keeps ~we & ~clr and sets data & we, an APB write
   // replaces the word and a status-set keeps everything and sets its bits.
-  logic        a_valid_q;
-  logic [1:0]  a_pf_q;
-  logic [4:0]  a_index_q;
-  logic [31:0] a_keep_q;
-  logic [31:0] a_set_q;
-  logic        b_valid_q;
-  logic [1:0]  b_pf_q;
-  logic [4:0]  b_index_q;
-  logic [31:0] b_set_q;
-  logic        load_valid_q;
-  logic [1:0]  load_pf_q;
-  logic [4:0]  load_index_q;
-  logic [31:0] load_value_q;
+  logic                 a_valid_q;
+  logic [1:0]           a_pf_q;
+  logic [3:0][REGS-1:0] a_select_q;
+  logic [31:0]          a_keep_q;
+  logic [31:0]          a_set_q;
+  logic                 b_valid_q;
+  logic [1:0]           b_pf_q;
+  logic [4:0]           b_index_q;
+  logic [31:0]          b_set_q;
+  logic                 load_valid_q;
+  logic [1:0]           load_pf_q;
+  logic [4:0]           load_index_q;
+  logic [31:0]          load_value_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,10 +103,27 @@ module cse_pf_regs (
     end
   end
 
-  // The port A address is kept every cycle, since it also addresses the read
-  always_ff @(posedge clk) begin
+  // Port A keeps its register as a one-hot select whenever it accesses one, since
+  // the select also steers the read
+  logic                 a_select_clk;
+  logic [3:0][REGS-1:0] a_select;
+
+  for (genvar p = 0; p < 4; p++) begin : g_select
+    for (genvar r = 0; r < REGS; r++) begin : g_register
+      assign a_select[p][r] = (a_pf == p) & (a_index == r);
+    end
+  end
+
+  cse_clock_gate a_select_gate (
+    .clk       (clk),
+    .enable    (a_access),
+    .scan_en   (scan_en),
+    .gated_clk (a_select_clk)
+  );
+
+  always_ff @(posedge a_select_clk) begin
     a_pf_q <= a_pf;
-    a_index_q <= a_index;
+    a_select_q <= a_select;
   end
 
   logic a_command_clk;
@@ -154,21 +172,31 @@ module cse_pf_regs (
 
   // Read of port A's register, one cycle after issue. A write issued then is the
   // pending port A command, so merging it here gives the value it writes.
-  logic [REGS-1:0][31:0] read_file;
+  logic [31:0][4*REGS-1:0] read_column;
 
-  assign read_file = registers[a_pf_q];
-  assign read_old = read_file[a_index_q];
+  for (genvar p = 0; p < 4; p++) begin : g_read
+    for (genvar r = 0; r < REGS; r++) begin : g_register
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        assign read_column[b][p*REGS+r] = registers[p][r][b] & a_select_q[p][r];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_read_bit
+    assign read_old[b] = |read_column[b];
+  end
+
   assign read_new = (read_old & a_keep_q) | a_set_q;
 
   // The sweep loads only while issue holds every state access, and the two issue
   // ports never write one PF in the same cycle, so each PF takes at most one
   // command per cycle and every register its own clock gate.
   for (genvar p = 0; p < 4; p++) begin : g_pf
-    logic        load_here;
-    logic        a_here;
-    logic        b_here;
-    logic [31:0] keep_mask;
-    logic [31:0] set_mask;
+    logic                  load_here;
+    logic                  a_here;
+    logic                  b_here;
+    logic [31:0]           keep_mask;
+    logic [31:0]           set_mask;
     logic [REGS-1:0]       register_enable;
     logic [REGS-1:0][31:0] register_next;
 
@@ -193,7 +221,7 @@ module cse_pf_regs (
       logic        register_clk;
       logic [31:0] register_value;
 
-      assign register_enable[r] = (load_here & (load_index_q == r)) | (a_here & (a_index_q == r)) | (b_here & (b_index_q == r));
+      assign register_enable[r] = (load_here & (load_index_q == r)) | (a_valid_q & a_select_q[p][r]) | (b_here & (b_index_q == r));
       assign register_next[r] = (register_value & keep_mask) | set_mask;
 
       cse_clock_gate register_gate (
@@ -213,15 +241,85 @@ module cse_pf_regs (
     assign vf_enable[p] = registers[p][0][0];
     assign num_vfs[p] = registers[p][1][15:0];
     assign first_vf_offset[p] = registers[p][2][15:0];
+  end
 
-    // Values after the coming edge. Decode loads its register at that edge, so it
-    // sees a write that issue has just taken, as it did when writes merged at issue.
-    assign vf_enable_next[p] = register_enable[0] ? register_next[0][0] : vf_enable[p];
-    assign num_vfs_next[p] = register_enable[1] ? register_next[1][15:0] : num_vfs[p];
+  // VF Enable and NumVFs after the coming edge, merged here from the command flops
+  // rather than through the shared write value, for issue to judge existence a
+  // cycle ahead.
+  for (genvar p = 0; p < 4; p++) begin : g_next
+    logic a_control;
+    logic a_count;
+    logic b_control;
+    logic b_count;
+    logic load_control;
+    logic load_count;
 
-    // Issue holds a VF access of this PF for the cycle in which its existence
-    // is still changing.
-    assign existence_pending[p] = (vf_enable_next[p] != vf_enable[p]) | (num_vfs_next[p] != num_vfs[p]);
+    assign a_control = a_valid_q & a_select_q[p][0];
+    assign a_count = a_valid_q & a_select_q[p][1];
+    assign b_control = b_valid_q & (b_pf_q == p) & (b_index_q == 5'd0);
+    assign b_count = b_valid_q & (b_pf_q == p) & (b_index_q == 5'd1);
+    assign load_control = load_valid_q & (load_pf_q == p) & (load_index_q == 5'd0);
+    assign load_count = load_valid_q & (load_pf_q == p) & (load_index_q == 5'd1);
+
+    always_comb begin
+      if (load_control) begin
+        vf_enable_next[p] = load_value_q[0];
+      end else if (a_control) begin
+        vf_enable_next[p] = (vf_enable[p] & a_keep_q[0]) | a_set_q[0];
+      end else if (b_control) begin
+        vf_enable_next[p] = vf_enable[p] | b_set_q[0];
+      end else begin
+        vf_enable_next[p] = vf_enable[p];
+      end
+    end
+
+    always_comb begin
+      if (load_count) begin
+        num_vfs_next[p] = load_value_q[15:0];
+      end else if (a_count) begin
+        num_vfs_next[p] = (num_vfs[p] & a_keep_q[15:0]) | a_set_q[15:0];
+      end else if (b_count) begin
+        num_vfs_next[p] = num_vfs[p] | b_set_q[15:0];
+      end else begin
+        num_vfs_next[p] = num_vfs[p];
+      end
+    end
+  end
+
+  // Existence changes. For each PF a flop tells issue that a write registered at
+  // this edge changes VF Enable or NumVFs, judged against the values it will merge
+  // into, so that issue holds a VF access of that PF for the cycle before the write
+  // lands. A load of either register counts as a change, since loads come only
+  // during a sweep.
+  logic        a_control_old;
+  logic        a_control_new;
+  logic [15:0] a_count_old;
+  logic [15:0] a_count_new;
+  logic        a_changes;
+  logic        b_control_old;
+  logic [15:0] b_count_old;
+  logic        b_changes;
+
+  assign a_control_old = vf_enable_next[a_pf];
+  assign a_control_new = (a_control_old & !a_we[0] & !a_clr[0]) | (a_data[0] & a_we[0]);
+  assign a_count_old = num_vfs_next[a_pf];
+  assign a_count_new = (a_count_old & ~a_we[15:0] & ~a_clr[15:0]) | (a_data[15:0] & a_we[15:0]);
+  assign a_changes = ((a_index == 5'd0) & (a_control_new != a_control_old)) | ((a_index == 5'd1) & (a_count_new != a_count_old));
+
+  assign b_control_old = vf_enable_next[b_pf];
+  assign b_count_old = num_vfs_next[b_pf];
+  assign b_changes = ((b_index == 5'd0) & b_set[0] & !b_control_old) | ((b_index == 5'd1) & ((b_set[15:0] & ~b_count_old) != 16'd0));
+
+  for (genvar p = 0; p < 4; p++) begin : g_existence
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        existence_pending[p] <= 1'b0;
+      end else begin
+        existence_pending[p] <= (a_write & a_changes & (a_pf == p))
+                              | (b_write & b_changes & (b_pf == p))
+                              | (load_write & (load_pf == p) & (load_index < 5'd2));
+      end
+    end
   end
 
   // Slot and register tables, one clock gate per entry. A commit maps its dword to the

@@ -2,7 +2,8 @@
 // PFs' VF windows in parallel (lowest PF wins), then fall back to PF rid[7:0], and mark
 // the request UR when neither matches or CRS while the engine is uninitialised. A write
 // that decodes to a PF captures the bus number, and a write to a PF's SR-IOV Control or
-// NumVFs dword stops further decode until issue has taken it.
+// NumVFs dword stops further decode until issue has taken it. That write merges into
+// the register file a cycle after issue, so for that cycle we merge it here.
 module cse_rid_decoder (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,8 +24,7 @@ module cse_rid_decoder (
   input  logic [31:0]      head_mask,
   output logic             head_pop,
 
-  // PF registers, VF Enable and NumVFs as they are after this edge, and the
-  // register table
+  // PF registers and the register table
   input  logic             ready,
   input  logic [3:0]       vf_enable,
   input  logic [3:0][15:0] num_vfs,
@@ -33,6 +33,15 @@ module cse_rid_decoder (
   input  logic [3:0][6:0]  control_dword,
   input  logic [3:0]       num_vfs_mapped,
   input  logic [3:0][6:0]  num_vfs_dword,
+
+  // Barrier write waiting in the template register
+  input  logic             barrier_waiting,
+  input  logic             barrier_register,
+  input  logic [4:0]       barrier_index,
+  input  logic [1:0]       barrier_pf,
+  input  logic [15:0]      barrier_data,
+  input  logic [15:0]      barrier_we,
+  input  logic [15:0]      barrier_clr,
 
   // Bus number, also reached over APB
   input  logic             bus_write,
@@ -69,21 +78,64 @@ module cse_rid_decoder (
   output logic [31:0]      status_mask
 );
 
-  // VF windows. With rel = rid - {BUS, 8'h00}, VF n of PF p sits at
-  // rel = p + FirstVFOffset[p] + n - 1, so n = rel - FirstVFOffset[p] - p + 1.
-  logic [15:0]      relative_rid;
+  // Barrier write, kept from the template register. In the cycle after issue takes
+  // it, VF Enable and NumVFs of its PF are merged with it here, so the request behind
+  // it is decoded against the new values.
+  logic        barrier_clk;
+  logic        barrier_control;
+  logic        barrier_count;
+  logic [1:0]  barrier_target_pf;
+  logic [15:0] barrier_keep;
+  logic [15:0] barrier_set;
+  logic        barrier_landing;
+
+  cse_clock_gate barrier_gate (
+    .clk       (clk),
+    .enable    (barrier_waiting),
+    .scan_en   (scan_en),
+    .gated_clk (barrier_clk)
+  );
+
+  always_ff @(posedge barrier_clk) begin
+    barrier_control <= barrier_register & (barrier_index == 5'd0);
+    barrier_count <= barrier_register & (barrier_index == 5'd1);
+    barrier_target_pf <= barrier_pf;
+    barrier_keep <= ~barrier_we & ~barrier_clr;
+    barrier_set <= barrier_data & barrier_we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      barrier_landing <= 1'b0;
+    end else begin
+      barrier_landing <= barrier_release;
+    end
+  end
+
+  logic [3:0]       decode_vf_enable;
+  logic [3:0][15:0] decode_num_vfs;
+
+  for (genvar p = 0; p < 4; p++) begin : g_landing
+    logic here;
+
+    assign here = barrier_landing & (barrier_target_pf == p);
+    assign decode_vf_enable[p] = here & barrier_control ? (vf_enable[p] & barrier_keep[0]) | barrier_set[0] : vf_enable[p];
+    assign decode_num_vfs[p] = here & barrier_count ? (num_vfs[p] & barrier_keep) | barrier_set : num_vfs[p];
+  end
+
+  // VF windows. VF n of PF p sits at rid = base[p] + n with
+  // base[p] = {BUS, 8'h00} + FirstVFOffset[p] + p - 1. We keep base[p] in flops,
+  // formed for the bus number of the next cycle, so the window compare starts
+  // from a two-input subtraction.
+  logic [3:0][15:0] window_base;
   logic [3:0][15:0] vf_number;
   logic [3:0][9:0]  vf_limit;
   logic [3:0]       window_hit;
 
-  assign relative_rid = {head_rid[15:8] - bus, head_rid[7:0]};
-
   for (genvar p = 0; p < 4; p++) begin : g_window
-    localparam logic [15:0] BIAS = 16'(1 - p);
-
-    assign vf_number[p] = relative_rid - first_vf_offset[p] + BIAS;
-    assign vf_limit[p] = num_vfs[p][15:10] != 6'd0 ? 10'd1023 : num_vfs[p][9:0];
-    assign window_hit[p] = vf_enable[p] & (vf_number[p][15:10] == 6'd0) & (vf_number[p][9:0] != 10'd0) & (vf_number[p][9:0] <= vf_limit[p]);
+    assign vf_number[p] = head_rid - window_base[p];
+    assign vf_limit[p] = decode_num_vfs[p][15:10] != 6'd0 ? 10'd1023 : decode_num_vfs[p][9:0];
+    assign window_hit[p] = decode_vf_enable[p] & (vf_number[p][15:10] == 6'd0) & (vf_number[p][9:0] != 10'd0) & (vf_number[p][9:0] <= vf_limit[p]);
   end
 
   // Lowest PF wins
@@ -131,19 +183,21 @@ module cse_rid_decoder (
   assign num_vfs_match = num_vfs_mapped[head_pf] & (num_vfs_dword[head_pf] == head_reg[6:0]);
   assign barrier_write = decoded_pf & head_config_valid & head_write & low_dword & (control_match | num_vfs_match);
 
-  // Decode register control
+  // Decode register control. A barrier write stops decode while it sits in the
+  // decode register, and from its launch until issue takes it. Setting the barrier
+  // flop at the launch keeps the decode result out of its input.
   logic barrier_q;
   logic decode_free;
   logic decode_load;
 
   assign decode_free = (!config_valid | config_launch) & (!status_valid | status_launch);
-  assign decode_load = head_valid & decode_free & !barrier_q;
+  assign decode_load = head_valid & decode_free & !barrier_q & !(config_valid & config_barrier);
   assign head_pop = decode_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       barrier_q <= 1'b0;
-    end else if (decode_load && barrier_write) begin
+    end else if (config_valid && config_barrier && config_launch) begin
       barrier_q <= 1'b1;
     end else if (barrier_release) begin
       barrier_q <= 1'b0;
@@ -151,13 +205,35 @@ module cse_rid_decoder (
   end
 
   // Captured bus number
+  logic bus_capture;
+
+  assign bus_capture = decode_load & decoded_pf & head_config_valid & head_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus <= 8'd0;
-    end else if (decode_load && decoded_pf && head_config_valid && head_write) begin
+    end else if (bus_capture) begin
       bus <= head_rid[15:8];
     end else if (bus_write) begin
       bus <= bus_write_data;
+    end
+  end
+
+  // Window bases of the next cycle. Both bus numbers it can have get their sums
+  // ahead of the capture decision, which only picks between them.
+  logic [7:0] bus_kept;
+
+  assign bus_kept = !rst_n ? 8'd0 : bus_write ? bus_write_data : bus;
+
+  for (genvar p = 0; p < 4; p++) begin : g_base
+    logic [15:0] base_kept;
+    logic [15:0] base_captured;
+
+    assign base_kept = first_vf_offset[p] + {bus_kept, 8'h00} + 16'(p) - 16'd1;
+    assign base_captured = first_vf_offset[p] + {head_rid[15:8], 8'h00} + 16'(p) - 16'd1;
+
+    always_ff @(posedge clk) begin
+      window_base[p] <= rst_n && bus_capture ? base_captured : base_kept;
     end
   end
 

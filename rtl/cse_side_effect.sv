@@ -259,7 +259,26 @@ module cse_side_effect #(
     end
   end
 
-  assign state_hold = coded_hold | init_busy | (phase != PHASE_IDLE);
+  // Issue reads the hold in its one-cycle loop, so it gets a flop of its own, set
+  // from the next values of the state it sums up, which issue can keep close.
+  logic drain_done;
+  logic coded_hold_next;
+  logic init_busy_next;
+  logic phase_busy_next;
+
+  assign drain_done = phase == PHASE_DRAIN & drained;
+  assign coded_hold_next = trigger_issue | (coded_hold & !(settled_valid & settled_trigger & !settle_job) & !drain_done);
+  assign init_busy_next = (control_init & !control_clear & !init_busy & !clear_busy) | (init_busy & !(drain_done & job == JOB_INIT));
+  assign phase_busy_next = phase == PHASE_IDLE ? settle_job | start_init : !drain_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_hold <= 1'b0;
+    end else begin
+      state_hold <= coded_hold_next | init_busy_next | phase_busy_next;
+    end
+  end
+
   assign sweep_busy = phase != PHASE_IDLE & job != JOB_INIT;
 
   // Template reads of the sweep. The first read of a slot fetches the PF image value
@@ -488,10 +507,14 @@ module cse_side_effect #(
   assign read_pointer_now = !spare_read_q ? read_pointer : read_pointer == COUNT_BITS'(SPARE - 1) ? '0 : read_pointer + 1'b1;
   assign spare_empty = spare_count_now == '0;
 
-  // The port valid is gated by the reset pin itself. Inside we pop on the flop
-  // alone, which is safe because the logic is reset a cycle after rst_n falls
-  // and a reset lasts several cycles.
-  assign evt_valid = head_valid & port_rst_n;
+  // The port valid is a copy of the head valid that drives only the output gate,
+  // so that the flop and the gate sit at the east pins where rst_n's long wire
+  // ends. Its next state is written without an enable, which keeps synthesis from
+  // merging the two. Inside we pop on the head valid alone, which is safe because
+  // the logic is reset a cycle after rst_n falls and a reset lasts several cycles.
+  logic port_valid;
+
+  assign evt_valid = port_valid & port_rst_n;
   assign event_pop = head_valid & evt_ready;
   assign head_take = !head_valid | event_pop;
   assign head_load = head_take & (!spare_empty | event_push);
@@ -499,6 +522,7 @@ module cse_side_effect #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      port_valid <= 1'b0;
       event_pop_q <= 1'b0;
       spare_read_q <= 1'b0;
       spare_write_q <= 1'b0;
@@ -506,6 +530,7 @@ module cse_side_effect #(
       if (head_take) begin
         head_valid <= !spare_empty | event_push;
       end
+      port_valid <= !spare_empty | event_push | (port_valid & !evt_ready);
       event_pop_q <= event_pop;
       spare_read_q <= head_take & !spare_empty;
       spare_write_q <= event_push & !(head_take & spare_empty);

@@ -70,6 +70,19 @@ module cse_template_store (
   output logic [10:0]       head_status_addr,
   output logic [31:0]       head_status_we,
 
+  // Template register of the next cycle, for issue to look ahead
+  output logic              head_load,
+  output logic              next_config_is_vf,
+  output logic [1:0]        next_config_pf,
+  output logic [9:0]        next_config_vf,
+  output logic [3:0]        next_config_bank,
+  output logic [10:0]       next_config_addr,
+  output logic              next_status_is_vf,
+  output logic [1:0]        next_status_pf,
+  output logic [9:0]        next_status_vf,
+  output logic [3:0]        next_status_bank,
+  output logic [10:0]       next_status_addr,
+
   input  logic              config_go,
   input  logic              status_go,
 
@@ -597,24 +610,36 @@ module cse_template_store (
   // entry if there is one, so the data select needs the fill alone.
   config_entry_t config_head;
   status_entry_t status_head;
+  config_entry_t config_incoming;
+  status_entry_t status_incoming;
   logic          head_clk;
+
+  assign config_incoming = hold_count != 2'd0 ? config_hold[hold_read] : config_push;
+  assign status_incoming = hold_count != 2'd0 ? status_hold[hold_read] : status_push;
+  assign head_load = from_hold | push_to_head;
 
   cse_clock_gate head_gate (
     .clk       (clk),
-    .enable    (from_hold | push_to_head),
+    .enable    (head_load),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (hold_count != 2'd0) begin
-      config_head <= config_hold[hold_read];
-      status_head <= status_hold[hold_read];
-    end else begin
-      config_head <= config_push;
-      status_head <= status_push;
-    end
+    config_head <= config_incoming;
+    status_head <= status_incoming;
   end
+
+  assign next_config_is_vf = config_incoming.is_vf;
+  assign next_config_pf = config_incoming.pf;
+  assign next_config_vf = config_incoming.vf;
+  assign next_config_bank = config_incoming.bank;
+  assign next_config_addr = config_incoming.addr;
+  assign next_status_is_vf = status_incoming.is_vf;
+  assign next_status_pf = status_incoming.pf;
+  assign next_status_vf = status_incoming.vf;
+  assign next_status_bank = status_incoming.bank;
+  assign next_status_addr = status_incoming.addr;
 
   assign head_config_valid = head_full & config_head.valid & !config_done;
   assign head_status_valid = head_full & status_head.valid;

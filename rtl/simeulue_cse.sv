@@ -165,58 +165,7 @@ module simeulue_cse #(
   logic [6:0]  status_dword;
   logic [31:0] status_mask;
 
-  cse_rid_decoder decoder (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .head_valid        (head_valid),
-    .head_config_valid (head_config_valid),
-    .head_rid          (head_rid),
-    .head_reg          (head_reg),
-    .head_be           (head_be),
-    .head_data         (head_data),
-    .head_tag          (head_tag),
-    .head_write        (head_write),
-    .head_status_valid (head_status_valid),
-    .head_func         (head_func),
-    .head_dword        (head_dword),
-    .head_mask         (head_mask),
-    .head_pop          (head_pop),
-    .ready             (ready),
-    .vf_enable         (vf_enable_next),
-    .num_vfs           (num_vfs_next),
-    .first_vf_offset   (first_vf_offset),
-    .control_mapped    (control_mapped),
-    .control_dword     (control_dword),
-    .num_vfs_mapped    (num_vfs_mapped),
-    .num_vfs_dword     (num_vfs_dword),
-    .bus_write         (bus_write),
-    .bus_write_data    (bus_write_data),
-    .bus               (bus),
-    .barrier_release   (barrier_release),
-    .config_launch     (config_launch),
-    .status_launch     (status_launch),
-    .config_valid      (config_valid),
-    .config_read       (config_read),
-    .config_ur         (config_ur),
-    .config_crs        (config_crs),
-    .config_pf         (config_pf),
-    .config_vf         (config_vf),
-    .config_dword      (config_dword),
-    .config_be         (config_be),
-    .config_data       (config_data),
-    .config_tag        (config_tag),
-    .config_write      (config_write),
-    .config_barrier    (config_barrier),
-    .status_valid      (status_valid),
-    .status_read       (status_read),
-    .status_pf         (status_pf),
-    .status_vf         (status_vf),
-    .status_dword      (status_dword),
-    .status_mask       (status_mask)
-  );
-
-  // Template store
+  // Template store outputs, also read at decode
   logic              head_config_ready;
   logic              head_config_ur;
   logic              head_config_crs;
@@ -247,6 +196,17 @@ module simeulue_cse #(
   logic [3:0]        head_status_bank;
   logic [10:0]       head_status_addr;
   logic [31:0]       head_status_we;
+  logic              head_load;
+  logic              next_config_is_vf;
+  logic [1:0]        next_config_pf;
+  logic [9:0]        next_config_vf;
+  logic [3:0]        next_config_bank;
+  logic [10:0]       next_config_addr;
+  logic              next_status_is_vf;
+  logic [1:0]        next_status_pf;
+  logic [9:0]        next_status_vf;
+  logic [3:0]        next_status_bank;
+  logic [10:0]       next_status_addr;
   logic              config_go;
   logic              status_go;
   logic              sweep_read_valid;
@@ -268,6 +228,64 @@ module simeulue_cse #(
   logic [7:0]        commit_entry;
   logic [1:0]        commit_kind;
   logic [4:0]        commit_index;
+
+  cse_rid_decoder decoder (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .head_valid        (head_valid),
+    .head_config_valid (head_config_valid),
+    .head_rid          (head_rid),
+    .head_reg          (head_reg),
+    .head_be           (head_be),
+    .head_data         (head_data),
+    .head_tag          (head_tag),
+    .head_write        (head_write),
+    .head_status_valid (head_status_valid),
+    .head_func         (head_func),
+    .head_dword        (head_dword),
+    .head_mask         (head_mask),
+    .head_pop          (head_pop),
+    .ready             (ready),
+    .vf_enable         (vf_enable),
+    .num_vfs           (num_vfs),
+    .first_vf_offset   (first_vf_offset),
+    .control_mapped    (control_mapped),
+    .control_dword     (control_dword),
+    .num_vfs_mapped    (num_vfs_mapped),
+    .num_vfs_dword     (num_vfs_dword),
+    .barrier_waiting   (head_config_ready & head_config_barrier),
+    .barrier_register  (head_config_reg),
+    .barrier_index     (head_config_index),
+    .barrier_pf        (head_config_pf),
+    .barrier_data      (head_config_data[15:0]),
+    .barrier_we        (head_config_we[15:0]),
+    .barrier_clr       (head_config_clr[15:0]),
+    .bus_write         (bus_write),
+    .bus_write_data    (bus_write_data),
+    .bus               (bus),
+    .barrier_release   (barrier_release),
+    .config_launch     (config_launch),
+    .status_launch     (status_launch),
+    .config_valid      (config_valid),
+    .config_read       (config_read),
+    .config_ur         (config_ur),
+    .config_crs        (config_crs),
+    .config_pf         (config_pf),
+    .config_vf         (config_vf),
+    .config_dword      (config_dword),
+    .config_be         (config_be),
+    .config_data       (config_data),
+    .config_tag        (config_tag),
+    .config_write      (config_write),
+    .config_barrier    (config_barrier),
+    .status_valid      (status_valid),
+    .status_read       (status_read),
+    .status_pf         (status_pf),
+    .status_vf         (status_vf),
+    .status_dword      (status_dword),
+    .status_mask       (status_mask)
+  );
 
   cse_template_store template_store (
     .clk                    (clk),
@@ -323,6 +341,17 @@ module simeulue_cse #(
     .head_status_bank       (head_status_bank),
     .head_status_addr       (head_status_addr),
     .head_status_we         (head_status_we),
+    .head_load              (head_load),
+    .next_config_is_vf      (next_config_is_vf),
+    .next_config_pf         (next_config_pf),
+    .next_config_vf         (next_config_vf),
+    .next_config_bank       (next_config_bank),
+    .next_config_addr       (next_config_addr),
+    .next_status_is_vf      (next_status_is_vf),
+    .next_status_pf         (next_status_pf),
+    .next_status_vf         (next_status_vf),
+    .next_status_bank       (next_status_bank),
+    .next_status_addr       (next_status_addr),
     .config_go              (config_go),
     .status_go              (status_go),
     .sweep_read_valid       (sweep_read_valid),
@@ -354,6 +383,7 @@ module simeulue_cse #(
   logic [31:0] a_data;
   logic [31:0] a_we;
   logic [31:0] a_clr;
+  logic        a_access;
   logic [31:0] register_old;
   logic [31:0] register_new;
   logic [1:0]  b_pf;
@@ -377,52 +407,53 @@ module simeulue_cse #(
   logic [6:0]  reg_dword;
 
   cse_pf_regs pf_regs (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .a_pf              (a_pf),
-    .a_index           (a_index),
-    .a_write           (a_write),
-    .a_intent          (a_intent),
-    .a_data            (a_data),
-    .a_we              (a_we),
-    .a_clr             (a_clr),
-    .b_pf              (b_pf),
-    .b_index           (b_index),
-    .b_write           (b_write),
-    .b_intent          (b_intent),
-    .b_set             (b_set),
-    .read_old          (register_old),
-    .read_new          (register_new),
-    .load_write        (load_write),
-    .load_pf           (load_pf),
-    .load_index        (load_index),
-    .load_data         (load_data),
-    .vf_enable         (vf_enable),
-    .num_vfs           (num_vfs),
-    .first_vf_offset   (first_vf_offset),
-    .vf_enable_next    (vf_enable_next),
-    .num_vfs_next      (num_vfs_next),
-    .existence_pending (existence_pending),
-    .table_clear       (table_clear),
-    .commit_valid      (commit_valid),
-    .commit_pf         (commit_pf),
-    .commit_entry      (commit_entry),
-    .commit_kind       (commit_kind),
-    .commit_index      (commit_index),
-    .control_mapped    (control_mapped),
-    .control_dword     (control_dword),
-    .num_vfs_mapped    (num_vfs_mapped),
-    .num_vfs_dword     (num_vfs_dword),
-    .slot_pf           (slot_pf),
-    .slot_image        (slot_image),
-    .slot_index        (slot_index),
-    .slot_mapped       (slot_mapped),
-    .slot_dword        (slot_dword),
-    .reg_pf            (reg_pf),
-    .reg_index         (reg_index),
-    .reg_mapped        (reg_mapped),
-    .reg_dword         (reg_dword)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .a_pf                 (a_pf),
+    .a_index              (a_index),
+    .a_write              (a_write),
+    .a_intent             (a_intent),
+    .a_data               (a_data),
+    .a_we                 (a_we),
+    .a_clr                (a_clr),
+    .a_access             (a_access),
+    .b_pf                 (b_pf),
+    .b_index              (b_index),
+    .b_write              (b_write),
+    .b_intent             (b_intent),
+    .b_set                (b_set),
+    .read_old             (register_old),
+    .read_new             (register_new),
+    .load_write           (load_write),
+    .load_pf              (load_pf),
+    .load_index           (load_index),
+    .load_data            (load_data),
+    .vf_enable            (vf_enable),
+    .num_vfs              (num_vfs),
+    .first_vf_offset      (first_vf_offset),
+    .vf_enable_next       (vf_enable_next),
+    .num_vfs_next         (num_vfs_next),
+    .existence_pending    (existence_pending),
+    .table_clear          (table_clear),
+    .commit_valid         (commit_valid),
+    .commit_pf            (commit_pf),
+    .commit_entry         (commit_entry),
+    .commit_kind          (commit_kind),
+    .commit_index         (commit_index),
+    .control_mapped       (control_mapped),
+    .control_dword        (control_dword),
+    .num_vfs_mapped       (num_vfs_mapped),
+    .num_vfs_dword        (num_vfs_dword),
+    .slot_pf              (slot_pf),
+    .slot_image           (slot_image),
+    .slot_index           (slot_index),
+    .slot_mapped          (slot_mapped),
+    .slot_dword           (slot_dword),
+    .reg_pf               (reg_pf),
+    .reg_index            (reg_index),
+    .reg_mapped           (reg_mapped),
+    .reg_dword            (reg_dword)
   );
 
   // Issue
@@ -506,11 +537,22 @@ module simeulue_cse #(
     .head_status_bank       (head_status_bank),
     .head_status_addr       (head_status_addr),
     .head_status_we         (head_status_we),
+    .head_load              (head_load),
+    .next_config_is_vf      (next_config_is_vf),
+    .next_config_pf         (next_config_pf),
+    .next_config_vf         (next_config_vf),
+    .next_config_bank       (next_config_bank),
+    .next_config_addr       (next_config_addr),
+    .next_status_is_vf      (next_status_is_vf),
+    .next_status_pf         (next_status_pf),
+    .next_status_vf         (next_status_vf),
+    .next_status_bank       (next_status_bank),
+    .next_status_addr       (next_status_addr),
     .config_go              (config_go),
     .status_go              (status_go),
     .barrier_release        (barrier_release),
-    .vf_enable              (vf_enable),
-    .num_vfs                (num_vfs),
+    .vf_enable_next         (vf_enable_next),
+    .num_vfs_next           (num_vfs_next),
     .existence_pending      (existence_pending),
     .a_pf                   (a_pf),
     .a_index                (a_index),
@@ -519,6 +561,7 @@ module simeulue_cse #(
     .a_data                 (a_data),
     .a_we                   (a_we),
     .a_clr                  (a_clr),
+    .a_access               (a_access),
     .b_pf                   (b_pf),
     .b_index                (b_index),
     .b_write                (b_write),
