@@ -170,3 +170,46 @@ function automatic logic [15:0] template_address(input int pf, input int image, 
                                                  input int word);
   return 16'h4000 | 16'(pf << 12) | 16'(image << 11) | 16'(dword << 4) | 16'(word << 2);
 endfunction
+
+// An APB read in test mode, where the APB flops run on clk. We hold pclk high rather than
+// low, since a clock select that still let pclk through would then give no edge at all.
+task automatic apb_expect_in_test_mode(input logic [15:0] address, input logic [31:0] expected);
+  logic [31:0] data;
+  int waited;
+
+  // slave idle, pclk held, then clk selected while it is low
+  repeat (4) @(posedge pclk);
+  pclk_held = 1'b1;
+  @(negedge clk);
+  test_mode = 1'b1;
+
+  // setup and access phases on clk
+  @(negedge clk);
+  apb_psel = 1'b1;
+  apb_penable = 1'b0;
+  apb_pwrite = 1'b0;
+  apb_paddr = address;
+  @(negedge clk);
+  apb_penable = 1'b1;
+  waited = 0;
+  do begin
+    @(negedge clk);
+    waited++;
+  end while (!apb_pready && waited < 200);
+  data = apb_prdata;
+  apb_psel = 1'b0;
+  apb_penable = 1'b0;
+
+  if (!apb_pready) report_error($sformatf("APB read of %04h in test mode never completed", address));
+  else if (apb_pslverr || data != expected)
+    report_error($sformatf("APB read of %04h in test mode gave %08h (pslverr %0b), expected %08h",
+                           address, data, apb_pslverr, expected));
+  else note($sformatf("APB read in test mode took %0d clk cycles", waited));
+
+  // back to pclk, switched while both clocks are low
+  repeat (20) @(posedge clk);
+  pclk_held = 1'b0;
+  @(negedge pclk);
+  @(negedge clk);
+  test_mode = 1'b0;
+endtask

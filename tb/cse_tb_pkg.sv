@@ -49,6 +49,10 @@ localparam int DW_FIRST_VF_OFFSET = 'h55;
 localparam int DW_PAGE_SIZE = 'h58;
 localparam int DW_VF_BAR0 = 'h59;
 
+// free dwords that some runs load with entries of their own
+localparam int DW_REGISTER_ALIAS = 'h60;
+localparam int DW_SPARE = 'h7E;
+
 // stimulus and expectation records
 typedef struct packed {
   logic [15:0] rid;

@@ -402,6 +402,77 @@ task automatic run_hazard();
     wait_quiet();
   end
 
+  // two status-sets to one slot, one to three cycles apart
+  func = 12'h00C;
+  for (int gap = 1; gap <= 3; gap++) begin
+    push_write(func, DW_AER_UNCORRECTABLE, 32'hFFFF_FFFF);
+    wait_quiet();
+    start = cycle + 4;
+    push_status(func, DW_AER_UNCORRECTABLE, 32'h0000_0010, start);
+    push_status(func, DW_AER_UNCORRECTABLE, 32'h0000_1000 << gap, start + gap);
+    push_read(func, DW_AER_UNCORRECTABLE, start + gap + 1);
+    wait_quiet();
+  end
+
+  // Slot 0 at k, slot 1 of the same function at k + 3 and slot 0 again at k + 4, each a
+  // configuration access or a status-set. The access at k + 4 finds the first write-back
+  // in the buffer, since the read of the access at k + 3 took the port.
+  for (int variant = 0; variant < 8; variant++) begin
+    bit first_status;
+    bit second_status;
+    bit third_status;
+    first_status = variant % 2 == 1;
+    second_status = variant / 2 % 2 == 1;
+    third_status = variant / 4 == 1;
+    func = 12'(16 * (variant % 4) + 13);
+    push_write(func, DW_COMMAND, 32'hFFFF_0000);
+    push_write(func, DW_DEVICE_CONTROL, 32'hFFFF_0000);
+    wait_quiet();
+    start = cycle + 4;
+    if (first_status) push_status(func, DW_COMMAND, 32'h0100_0000, start);
+    else push_write(func, DW_COMMAND, 32'h0000_0004, 4'hF, start);
+    if (second_status) push_status(func, DW_DEVICE_CONTROL, 32'h0005_0000, start + 3);
+    else push_write(func, DW_DEVICE_CONTROL, 32'h0000_000A, 4'hF, start + 3);
+    if (third_status) push_status(func, DW_COMMAND, 32'h0800_0000, start + 4);
+    else push_read(func, DW_COMMAND, start + 4);
+    push_read(func, DW_COMMAND, start + 8);
+    push_read(func, DW_DEVICE_CONTROL, start + 9);
+    wait_quiet();
+  end
+
+  // Read-modify-writes to one bank three cycles apart, with two reads of the bank between
+  // each pair. The write-backs outrun the free port cycles, so issue must hold one before
+  // the buffer overflows.
+  for (int variant = 0; variant < 2; variant++) begin
+    start = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      func = 12'(16 * i + 6);
+      if (variant == 0) push_write(func, DW_LINK_CONTROL, 32'h0000_6000 | 32'(i), 4'hF, start + 3 * i);
+      else push_status(func, DW_AER_CORRECTABLE, 32'h0000_0001 << i, start + 3 * i);
+      if (i < 3) begin
+        push_read(12'(16 * ((i + 1) % 4) + 6), DW_INTERRUPT, start + 3 * i + 1);
+        push_read(12'(16 * ((i + 2) % 4) + 6), DW_LINK_CONTROL, start + 3 * i + 2);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      push_read(12'(16 * i + 6), DW_LINK_CONTROL);
+      push_read(12'(16 * i + 6), DW_AER_CORRECTABLE);
+    end
+    wait_quiet();
+  end
+
+  // a status-set two cycles ahead of a function level reset of its function, VF and PF
+  for (int pf_reset = 0; pf_reset < 2; pf_reset++) begin
+    func = pf_reset == 1 ? 12'hC00 : 12'h011;
+    start = cycle + 4;
+    push_status(func, DW_AER_CORRECTABLE, 32'h0000_0041, start);
+    if (pf_reset == 1) push_status(func, DW_SRIOV_CONTROL, 32'h0001_0000, start + 1);
+    push_write(func, DW_DEVICE_CONTROL, 32'h0000_8000, 4'b0010, start + 2);
+    push_read(func, DW_AER_CORRECTABLE, start + 3);
+    push_read(func, DW_SRIOV_CONTROL, start + 4);
+    wait_quiet();
+  end
+
   // one bank: reads at full rate, writes at one every two cycles after a short burst
   base = request_accepts;
   for (int i = 0; i < 48; i++) push_read(12'(5 + 16 * (i % 4)), i % 2 == 0 ? DW_LINK_CONTROL : DW_INTERRUPT);
@@ -715,12 +786,21 @@ task automatic run_flr();
   wait_quiet();
 endtask
 
+// A kind 0 entry whose four words differ from PF to PF
+function automatic logic [127:0] spare_entry(input int pf);
+  logic [127:0] entry;
+  for (int word = 0; word < 3; word++) entry[word * 32 +: 32] = {8'(pf + 1), 8'(word + 1), 16'h7E7E};
+  entry[127:96] = 32'((pf + 1) << 2);
+  return entry;
+endfunction
+
 // 8: APB registers, templates and the PF register file
 task automatic run_apb();
   logic [31:0] pattern;
   logic [11:0] func;
   longint start;
   int polls;
+  bit reading;
   bring_up();
 
   // fixed and unlisted addresses
@@ -861,6 +941,34 @@ task automatic run_apb();
   end
   wait_quiet();
 
+  // template reads of all four PFs beside traffic that reads the same macros
+  for (int pf = 0; pf < 4; pf++) load_template_entry(pf, 0, DW_SPARE, spare_entry(pf));
+  reading = 1'b1;
+  fork
+    begin
+      for (int round = 0; round < 4; round++)
+        for (int i = 0; i < 16; i++) apb_check(template_address((i + round) % 4, 0, DW_SPARE, (i / 4 + round) % 4));
+      reading = 1'b0;
+    end
+    for (int i = 0; reading; i++) begin
+      while (stimulus.requests.size() > 4 || stimulus.statuses.size() > 4) @(posedge clk);
+      push_read(12'(i % 4 * 1024), i % 2 == 0 ? DW_SPARE : DW_CLASS);
+      push_status(12'((i + 1) % 4 * 1024), DW_AER_CORRECTABLE, $urandom());
+    end
+  join
+  wait_quiet();
+
+  // Template reads at a range of delays behind a PF FLR, whose register reloads take the
+  // macro. An APB access that meets them waits, and must still read its own entry.
+  for (int delay = 0; delay < 32; delay += 2) begin
+    func = 12'((2 + delay / 2 % 2) * 1024);
+    push_write(func, DW_DEVICE_CONTROL, 32'h0000_8000, 4'b0010);
+    wait_cycles(delay);
+    apb_check(template_address(2 + delay / 2 % 2, 0, DW_SPARE, delay / 4 % 4));
+    apb_poll(APB_STATUS, 32'h8, 32'h0, polls);
+    wait_quiet();
+  end
+
   // DEBUG_SELECT and DEBUG_DATA
   push_write(12'h003, DW_LINK_CONTROL, 32'h0000_3C3C);
   push_status(12'h003, DW_AER_UNCORRECTABLE, 32'h0000_0030);
@@ -914,6 +1022,11 @@ task automatic run_apb();
   apb_write(APB_DEBUG_SELECT, {17'h0, 3'd2, 12'h802});
   apb_check(APB_DEBUG_DATA);
   apb_check(pf_reg_address(1, 5));
+  apb_check(pf_reg_address(3, 5));
+
+  // an APB read in test mode, then on pclk again
+  apb_expect_in_test_mode(APB_ID, ID_VALUE);
+  apb_check(APB_BUS);
   apb_check(pf_reg_address(3, 5));
 endtask
 
@@ -1222,4 +1335,25 @@ task automatic run_decode();
       push_write(12'(status_pf * 1024), DW_SRIOV_CONTROL, 32'h0001_0000, 4'b0100, start + 3);
       wait_quiet();
     end
+
+  // Every register of every PF through the status-set port. Entries at free dwords map the
+  // twenty registers once more, with RW1C upper halves. The later entry wins in the
+  // register table, so this comes last in the run.
+  apb_write(template_address(0, 0, DW_REGISTER_ALIAS, 0), 32'h0);
+  apb_write(template_address(0, 0, DW_REGISTER_ALIAS, 1), 32'h0);
+  apb_write(template_address(0, 0, DW_REGISTER_ALIAS, 2), 32'hFFFF_0000);
+  for (int pf = 0; pf < 4; pf++)
+    for (int register = 0; register < 20; register++)
+      apb_write(template_address(pf, 0, DW_REGISTER_ALIAS + register, 3), 32'(2 | register << 2));
+  for (int round = 0; round < 2; round++) begin
+    for (int i = 0; i < 80; i++) push_write(12'(i % 4 * 1024), DW_REGISTER_ALIAS + i / 4, 32'hFFFF_0000);
+    wait_quiet();
+    start = cycle + 4;
+    for (int i = 0; i < 80; i++) begin
+      push_status(12'(i % 4 * 1024), DW_REGISTER_ALIAS + i / 4, {16'($urandom_range(65535, 1)), 16'hFFFF}, start + i);
+      push_write(12'((i + 1 + round) % 4 * 1024), DW_PAGE_SIZE, $urandom(), 4'hF, start + i);
+    end
+    for (int i = 0; i < 80; i++) push_read(12'(i % 4 * 1024), DW_REGISTER_ALIAS + i / 4);
+    wait_quiet();
+  end
 endtask

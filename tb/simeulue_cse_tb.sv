@@ -16,9 +16,12 @@ module simeulue_cse_tb;
   end
 
   // The APB clock starts at an odd offset so that its edges never meet the core clock's.
+  // A run may hold it high for an access in test mode.
+  bit pclk_held = 1'b0;
+
   initial begin
     #3.217;
-    forever #5.0 pclk = ~pclk;
+    forever #5.0 pclk = pclk_held ? 1'b1 : ~pclk;
   end
 
   // resets and ports
