@@ -662,8 +662,9 @@ and with a height of twice the width, the width is the square root of
 130,450 / 2, which gives a core of about 255 x 511 um. With the first
 estimate's 50,000 cells at 0.129 um2 each the core would be 250 x 500 um. Every
 1,000 um2 of cells adds about 1,900 um2 of core, or 1.8 um of width. The first
-synthesis gives N um2 of cell area (run ...), which fixes the outline at
-W x H um.
+synthesis of the pipelined hub gives 8,610 um2 of cell area (run place-6 in
+runs/runs.rst), which fixes the core at 255.2 x 510.3 um and the die at
+257.3 x 514.6 um, with 53.4% utilisation at the floorplan.
 
 The 16 banks stand upright in two tiers of eight, one along the south edge and
 one along the north edge. In each tier the banks form four facing pairs, each
@@ -823,7 +824,15 @@ holding registers add 1,024 flops.
 ``MERGE_UNITS`` is 16, one merge unit per bank, and that is what we build. The
 requirements also accept 8, with pairs of banks sharing a unit and dual issue
 only across pairs. We would go to 8 only if the first synthesis came out far
-above the estimate. The first synthesis gives N cells (run ...).
+above the estimate. The first synthesis gave 64,885 cells (run synth-1), and
+the pipelined hub gives 61,914 cells at synthesis and 63,101 placed (run
+place-6), against 38,000 logic cells and 50,000 as placed in the estimate. The
+difference lies mostly in the hub, whose PF register file with its two read
+ports and the template holding registers came out near 13,000 cells. Eight
+merge units would save the SEC-DED and merge logic of eight banks, about
+5,000 cells, and still leave the block far above the estimate, while halving
+dual issue, so we keep 16 and correct the estimate instead: about 63,000 cells
+at placement, before the clock tree and hold buffers are added.
 
 Timing budgets
 --------------

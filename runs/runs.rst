@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty,
+ideal clocks and placement parasitics; hold is at the fast corner. No run has
+reached the clock tree or routing yet, so overflow and DRC have no figures.
+Runs place-1 to place-5 were made on working copies between the commits named,
+while the hub was being pipelined; place-6 is ``make place`` on commit 988731e.
+The record of these runs is in placement-timing.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (um2)
+   * - synth-1
+     - first complete RTL (commit 609eaf8), ``MERGE_UNITS`` = 16
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64,885
+     - 8,712
+   * - place-1
+     - first complete RTL, flow without timing repair
+     - detailed placement
+     - -338.0
+     - -752.1
+     - -7.2
+     - 
+     - 
+     - 66,981
+     - 
+   * - place-2
+     - APB slot and PF register write registered
+     - detailed placement
+     - -224.7
+     - -401.5
+     - -8.2
+     - 
+     - 
+     - 63,965
+     - 
+   * - place-3
+     - internal reset registered, decoder copies registered
+     - detailed placement
+     - -118.0
+     - -1.26
+     - -2.3
+     - 
+     - 
+     - 62,085
+     - 
+   * - place-5
+     - bank logic held in channel regions
+     - detailed placement
+     - -218.1
+     - -12.6
+     - -11.0
+     - 
+     - 
+     - 63,966
+     - 
+   * - place-6
+     - pipelined hub (commit 988731e), timing repair at placement, ``rst_n`` budget 100 ps
+     - detailed placement
+     - +10.8
+     - 0
+     - -6.6
+     - 
+     - 
+     - 63,101
+     - 9,938
