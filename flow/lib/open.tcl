@@ -23,3 +23,19 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $build/lib/$corner/$macro.lib
     }
 }
+
+# Kit and macro views with the synthesised netlist, for the stages that start
+# from synthesis
+proc read_synthesised_netlist {} {
+    global libraries design build
+    read_lef $libraries(tech_lef)
+    foreach flavour $libraries(all_flavours) {
+        read_lef [glob $design(platform)/lef/asap7sc7p5t_28_[string map {VT {}} $flavour]_1x_*.lef]
+    }
+    foreach macro $design(macros) {
+        read_lef $design(platform)/lef/$macro.lef
+    }
+    read_verilog $build/1_synth.v
+    link_design $::env(FLOW_TOP)
+    read_constraints $::env(FLOW_SDC)
+}
