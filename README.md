@@ -10,17 +10,18 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 
 ![placed layout](runs/place.png)
 
-The picture shows the placed block (run place-6, commit 988731e): 16 state banks in two tiers
-of eight along the north and south edges, facing in pairs across four
-channels, and the four template macros in the hub band between them.
+The picture shows the placed block (run place-6, commit 988731e): 16 state
+banks in two tiers of eight along the north and south edges, facing in pairs
+across four channels, with their logic at the hub end of each channel, and the
+four template macros in the hub band between the tiers.
 
 ## Targets and results
 
 The bench and mutant figures come from `make ci` on a clean checkout of
 commit 1ab6a01, and the layout figures from run place-6, `make place` on
-commit 988731e, whose RTL is the same (runs/runs.rst). Timing is at placement with ideal clocks, so it
-is not a sign-off figure, and it rests on the SRAMs' typical-only Liberty, so
-it is an estimate.
+commit 988731e, whose RTL is the same (runs/runs.rst). Timing is at placement
+with ideal clocks, so it is not a sign-off figure, and it rests on the SRAMs'
+typical-only Liberty, so it is an estimate.
 
 | target | required | measured | status |
 |---|---|---|---|
