@@ -108,7 +108,7 @@ class TemplateEntry:
         return [(bits >> (32 * word)) & MASK32 for word in range(4)]
 
 
-# Helpers shared with the generator and the self-test
+# Shared with the generator and the self-test
 
 def function_number(pf, vf):
     return (pf << 10) | vf
