@@ -57,3 +57,41 @@ reason = "scan flops and their chains are stitched by placement after synthesis"
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes between the APB clock branch and the core clock; transparent only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, and bits [1:0] select nothing (doc/interface.rst, APB port table)"
+
+# Clock-domain crossings between clk and pclk (doc/model.rst, APB crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request_reg", "apb.acknowledge_reg"]
+reason = "four-phase request and acknowledge, each a level held until the other side answers, through two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.core_reset_sync.data_in_reg"]
+reason = "the core's registered reset state crosses as a level into a two-flop pclk synchroniser that starts with the core up"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["crossing.apb_reset_sync.first_stage_reg"]
+reason = "the APB reset state crosses as a level into a two-flop clk synchroniser that starts in reset; it is synchronous to pclk everywhere else"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.held_write_reg", "apb.held_word[*]_reg", "apb.held_wdata[*]_reg"]
+reason = "the access is held stable in pclk flops while the request is up, and the core captures it once, enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.reply_rdata[*]_reg"]
+reason = "the reply is held stable in clk flops while the acknowledge is up, and the APB side captures it once, enabled by the synchronised acknowledge"

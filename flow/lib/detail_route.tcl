@@ -8,9 +8,12 @@ set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 
 # detailed route
 # Signal wires stay on M2 to M7, with M1 only inside the cells and at their
-# pins. M8 and M9 carry only the grid.
+# pins. M8 and M9 carry only the grid. The markers left after each pass are
+# written to reports/5_2_route_drc.rpt-N, so that a slow run can be read
+# before it ends.
 set start [clock seconds]
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
+    -drc_report_iter_step 1 \
     -droute_end_iter $route(end_iteration) -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 set violations [detailed_route_num_drvs]
