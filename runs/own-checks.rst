@@ -190,9 +190,28 @@ the self-test takes ``3_place_gp.odb`` as its good input.
 ``reset_x.sh`` fails on ``1_synth.v`` of this build, run as ``make
 check-reset-x-netlist`` runs it, after 11 min 20 s. No control output is unknown after reset or through the template
 clear, but the initialisation sweep never ends, and STATUS reads
-``0000000X`` for 400 reads. We have not yet found whether this is a netlist
-defect or X pessimism in the kit's cell models, so the self-test runs
-``reset_x.sh`` on the RTL only.
+``0000000X`` for 400 reads::
+
+    reset_x: FAIL, initialisation after clear: STATUS bit 2 not 1 after 400 reads (STATUS 0000000X) in cycle 28709 after reset, 2796 findings in 29416 cycles
+
+Traced on a dump of the netlist's nets, STATUS bits 1 (init_busy) and 2
+(ready) are the unknown ones. They go back through the side-effect engine's
+phase and PF number to two registers that are X from time 0 and never
+become known: ``side_effect.slot[2]`` (netlist ``pf_regs.slot_index[2]_reg``)
+and ``side_effect.drain[0]``. Neither has a reset in
+``rtl/cse_side_effect.sv``; both are loaded with 0 in every idle cycle, and
+the engine comes out of reset idle. The netlist computes that 0 as a
+function of the register's own output that is 0 for either value, but over
+separate cells (for ``slot[2]``: AOI21 with A1 = q, A2 = 1 and B = NOT q from
+an OA211; for ``drain[0]``: OA21 of q and NOT q), and four-state simulation
+evaluates q AND NOT q with q = X to X, so each register feeds its own X back
+for ever. Each cell's model is right on its own inputs. A diagnostic copy
+of the bench that drove both registers' outputs to 0, or to 1, for 2 ns in
+reset and then released them passed in 3,198 cycles, as the RTL does; with
+only ``slot[2]`` driven it failed as before, so ``drain[0]`` blocks on its
+own. The diagnostic copy is not part of the check, which still fails on this
+netlist. The design change that removes it is a synchronous reset on both
+registers; it has not been made (pending row ``reset_x_netlist``).
 
 The bank path check was run with placement parasitics and ideal clocks, so
 its SPEF input was not exercised. The self-test is not part of ``make ci``,

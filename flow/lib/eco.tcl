@@ -35,7 +35,22 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
 join_regions
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalised, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 
 # wires of the touched nets
