@@ -128,7 +128,12 @@ set route(congestion_iterations) 20
 set route(setup_margin) 0
 set route(hold_margin) 5
 set route(repair_tns) 100
-set route(end_iteration) 64
+# The router stops after its first pass (iteration 0): that pass took 98 min
+# at 14 threads and left 31,082 markers (run route-3), and the second pass
+# was a tenth through after 7 min. The first whole sign-off run is made on
+# the database as the first pass leaves it, until the cause of the slow
+# passes is found.
+set route(end_iteration) 0
 
 # fill
 # Fill comes in each flavour in use, as the placer fills each implant region
