@@ -91,3 +91,36 @@ the first pass spends its time and leaves its 20,000 violations: a report of
 the markers after the first pass (``-drc_report_iter_step``), read against
 the congestion of run grt-2, the clumps of hold buffers and delay cells in
 the hub, and the SRAM pin edges.
+
+Detailed route, run route-3
+---------------------------
+
+Run route-3 is ``make route`` on commit 8218d67 (the same flow and the grt-2
+database, with ``-drc_report_iter_step 1``), at 14 threads on an otherwise
+quiet machine. Its first pass (iteration 0) ran to the end::
+
+    Completing 50% with 10520 violations.   elapsed time = 00:30:30, memory = 25189.59 (MB).
+    Completing 90% with 20896 violations.   elapsed time = 01:10:25, memory = 33619.80 (MB).
+    Completing 100% with 22467 violations.  elapsed time = 01:37:59, memory = 33909.76 (MB).
+    [INFO DRT-0199]   Number of violations = 31082.
+    [INFO DRT-0267] cpu time = 16:40:09, elapsed time = 01:38:06, memory = 33233.65 (MB), peak = 36995.19 (MB)
+
+The markers of the first pass, by kind and layer (the router's own table)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    582      0    967      0     88      0     91      0
+    EOL                  0    937      0    306      0    301      0     88      0     33      0     14
+    Metal Spacing      101    593      0   2134      0   1348      0    776      0    253      0     79
+    Recheck             15   4112      0   2805      0   1131      0    416      0    110      0     26
+    Short                0   1763     57    684     35    981     93    826     28    274     27     55
+    eolKeepOut           0   5520      0   1027      0   1645      0    540      0    168      0     51
+
+Wire length after the first pass is 1.13 m (M2 0.127, M3 0.288, M4 0.153, M5
+0.277, M6 0.106, M7 0.179 m) with 920,664 vias. The tenths of the pass took
+from 2.5 to 27.5 minutes; the last tenth alone took 27.5 minutes, so a few
+regions hold most of the work. The pass wrote no marker report of its own
+(the per-iteration report appears only after later passes), so the markers
+have not yet been placed on the layout. The second pass was a tenth through
+after 7 minutes at 36 GB, and the run was stopped there: at that pace the
+router would not have finished within the time set for this pass.
+
