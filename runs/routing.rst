@@ -124,3 +124,54 @@ have not yet been placed on the layout. The second pass was a tenth through
 after 7 minutes at 36 GB, and the run was stopped there: at that pace the
 router would not have finished within the time set for this pass.
 
+Detailed route, run route-4
+---------------------------
+
+Run route-4 is ``make route`` on commit df2fa78, where the router stops after
+its first pass (``route(end_iteration)`` 0), from a global route made again
+on that commit (run grt-3: the same figures as grt-2, setup -45.6 ps, TNS
+-0.08 ns, hold -4.2 ps, 80,280 cells, no overflow). The first pass repeated
+route-3's exactly, 31,082 markers, in 89 min 52 s at 14 threads (peak 36.1
+GB); the stage took 5,850 s in the router. This is the routed database of
+the first whole sign-off run (runs/signoff.rst).
+
+Where the markers are
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/route_markers.py`` bins the router's marker report
+(``reports/5_2_route_drc.rpt``) in 10 um squares::
+
+    31082 markers
+    by kind: Lef58EolKeepOut 8951, Recheck 8615, Metal Spacing 5284, Short 4583, Lef58CutSpacingTable 1728, Lef58SpacingEndOfLine 1679, Cut Short 240, Corner Spacing 2
+    by layer: M1 116, M2 12925, M3 6956, M4 5407, M5 2647, M6 838, M7 225, V2 57, V3 617, V4 1060, V5 116, V6 118
+    busiest 10 um bins (x, y of the lower left corner in um):
+        150.0   210.0  1915
+        160.0   210.0  1515
+        150.0   200.0  1125
+        160.0   200.0  776
+        170.0   210.0  696
+        140.0   200.0  536
+        170.0   220.0  375
+        170.0   200.0  357
+    402 bins hold markers; the busiest tenth of them hold 43% of the markers
+
+Eight squares at x 140 to 190 um, y 190 to 230 um hold 7,300 of the 31,082
+markers, and the router's slow last tenth of the pass is spent there. A count
+of the cells in that 50 x 40 um area of the route-4 database (an OpenROAD
+query, not a committed script) gives 8,250 cells covering 64% of it: 1,358
+scan flops of ``pf_regs`` (the PF register file), 1,846 BUFx2 (hold and
+repair buffers), 451 BUFx12 and 258 BUFx6f of the clock trees of the PF
+register file's clock gates, and the read multiplexers (1,276 OAI21, 650
+OA22). The second cluster of the PF register file, x 40 to 90 um, y 300 to
+340 um, has 7,378 cells at 56% with 1,244 scan flops and 495 BUFx12, and
+also stands among the busiest squares. A channel of the state banks (x 20 to
+70 um, y 100 to 140 um) holds 809 cells at 5%.
+
+So the first pass is slow and leaves most of its markers where the PF
+register file packs its flops, their clock buffers and the hold buffers of
+their paths at about four cells per square micron. The next flow change is
+to spread that logic before the clock tree (a lower density or padding for
+the PF register file's cells, or a partial placement blockage over its
+area) and to see why its paths take so many hold buffers, judged at global
+route by the cell density there, and then to route to the end.
+

@@ -175,4 +175,44 @@ routing.rst.
      - 
      - 3,191 in the first pass at 20%
      - 80,280
+     -
+   * - route-3
+     - grt-2 database, marker report after each pass (commit 8218d67), 14 threads
+     - detailed route, stopped in its second pass
+     - 
+     - 
+     - 
+     - 
+     - 31,082 after the first pass (98 min)
+     - 80,280
+     - 
+   * - grt-3
+     - global route again on commit df2fa78 (route settings changed, flow unchanged)
+     - global route
+     - -45.6
+     - -0.08
+     - -4.2
+     - 0
+     - 
+     - 80,280
+     - 
+   * - route-4
+     - router stops after its first pass (commit df2fa78), 14 threads
+     - detailed route, first pass only
+     - -87.7
+     - 
+     - -13.6
+     - 
+     - 31,082 (89.9 min)
+     - 80,280
+     - 
+   * - final-1
+     - fill, extraction and GDS of route-4 (commit 6c96d09)
+     - final
+     - -87.7
+     - -1.52
+     - -13.6
+     - 
+     - 31,082
+     - 80,280 and 1,846,270 fill
      - 

@@ -1,0 +1,166 @@
+Sign-off
+========
+
+Run signoff-1
+-------------
+
+Run signoff-1 is the first whole sign-off run, ``signoff run
+signoff/simeulue_cse.toml --record -j 13`` (signoff 1.6d) as started by
+``scripts/signoff_all.sh`` with ``SIGNOFF_ARGS="--record -j 13"``, on the
+build of commit 6c96d09: the database of run final-1, that is the routed
+database of run route-4 (the router's first pass only, 31,082 markers) with
+fill, its extraction and its GDS. It times both modes, ``func`` and
+``shift``, at SS, TT and FF. The hand-off views (``make views``) were written
+from the same build beside it, and the project's own checks ran beside it
+(``scripts/signoff_all.sh``). The stages of ``make signoff`` were run one by one on the existing build
+(``make eco final gds route-image``, then the views beside the sign-off
+script); ``make signoff`` from an empty build has not been run.
+
+The run had not ended when this record was written: after 100 minutes it
+was in the timing audit of the ``func`` SS corner, and the checks clocks,
+sdc, constrained, exceptions, ir, routing, macros, goals, record, levels and
+faults had not reported. So the run has no verdict here and wrote no
+``runs/signoff.csv``; those checks stand in ``signoff/pending`` as not yet
+judged. The own checks all ran: floorplan, SLVT share (0.0% of 80,280
+cells), the per-bank spine table (worst +114.4 ps, runs/bank_paths.txt),
+scan shift on the final netlist (all eight chains) and the four-state reset
+simulation on the RTL pass; the four-state reset simulation on the final
+netlist fails as on the synthesised one (runs/own-checks.rst).
+
+What the run found
+------------------
+
+* The function and logic groups pass, except ``rtl``: lock, design, bench
+  (16 items), coverage, mutants (two control survivors, listed in
+  runs/mutants.rst), gatesim on the synthesised and the final netlist,
+  size, equiv (the final netlist proved equal to ``1_synth.v`` with scan held
+  off), structure (the two lockup latches and the two unread APB address
+  bits listed) and crossings (the four clk/pclk crossings listed).
+* ``rtl`` is open: 2,165 of 16,209 registers and 616 of 1,404 macro inputs
+  are in doubt. The cause is register pairing after synthesis, not a
+  difference in function (section below).
+* Layout: placement, grid and power pass on the filled database (1,846,270
+  fill cells and 16,252 taps beside the 80,280 standard cells); antenna has
+  nothing to judge, since the kit has no antenna rules.
+* ``lvs`` is open with 1,434 shorts, VDD to VSS among them, all from the
+  router's first pass, which leaves 31,082 markers (run route-4).
+* ``drc`` is open: 19 of its 22 rule items fail, on the routed layers, most at
+  the PF register file, x 140 to 190 um and y 190 to 230 um, where the router
+  leaves most of its markers (runs/routing.rst). Examples: M4.AUX.3 (M4 may
+  not bend) 536, M4.S.2 512, M4.S.1 416, M5.S.2 144. The run also notes
+  111,038 markers in 20 rules that stock blocks break too, which it does not
+  judge; a probe of the deck on an unrouted filled copy showed them on the
+  grid's stacked vias (V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2)
+  and in LIG spacing inside cells (LIG.S.4-5).
+* ``slack`` is open. Setup misses by 87.7 ps at SS in ``func`` (67 of 34,107
+  endpoints, -1.52 ns in all), worst from ``pf_regs.a_select_q[20]`` to
+  ``apb_regs.command_rdata[19]``, the PF register read for an APB debug
+  access, the same path as at global route (-45.6 ps there). Hold misses
+  by 13.6 ps at FF in ``func`` (60 endpoints), worst from
+  ``g_channel[3].bank_op_b_keep[9]`` into the scan input of a PF register
+  flop, and by 62.9 ps at SS in ``shift`` on ``apb.reply_rdata[5]`` into
+  ``apb_prdata[5]`` (29 to 93 endpoints by corner). The ECO round is off and
+  has not run.
+* ``electrical`` is open: 11 pins over the 320 ps slew limit at SS (worst
+  ``pf_regs.b_index_q[4]_reg/D``, 383 ps), and five ``scan_out`` ports
+  (0, 2, 3, 5, 6) driven by their chains' last flops with no port buffer.
+* ``parasitics`` and ``corners`` pass.
+
+Check rtl: register pairing after synthesis
+-------------------------------------------
+
+The check ``rtl`` compares the layout netlist with the RTL register by
+register. On the netlist of run grt-2 (the same cells as the routed
+database: detailed routing changes no cell) it failed with 2,165 of 16,209
+registers' next states and 616 of 1,404 macro inputs in doubt (287 with a
+counterexample, 649 undecided, 1,878 unpaired). ``equiv`` proved the same
+netlist equal to ``1_synth.v``, and ``gatesim`` passed on both, so the doubt
+lies between the RTL and the synthesised netlist.
+
+An own proof outside the sign-off command (the RTL read with read_slang,
+``1_synth.v`` with the kit's Liberty functions, every flop cut, each
+register's D and clock proved against the RTL's with paired register
+outputs as shared inputs) found no real difference. Every point in doubt
+came out equal once the registers were paired as synthesis left them:
+
+* Synthesis re-encodes four state machines to one-hot (``crossing.state``,
+  ``apb.state``, ``apb_regs.waiting``, ``apb_regs.slot_kind``; 7 more flops).
+  Paired by name, netlist ``state[0]`` (the bit of state 0) meets the RTL's
+  binary bit 0, and every register that reads a state decode then differs.
+  With the one-hot map as an assumption all 16 bits are proved, and the
+  RTL's next state never leaves its legal values.
+* The purging ``opt -purge`` ahead of the flop renaming names each net after
+  the alphabetically first of its aliases, so some flops take a port's or a
+  parent's name (``buffer_word[N]_reg`` for ``entry0_word``/``entry1_word``,
+  ``request_seen`` for ``request_sync.second_stage``,
+  ``apb.core_reset_sync.data_in`` for ``core_rst_n``), and three take a net
+  that equals them only after optimisation.
+* 25 constant RTL flops were removed and 235 merged into an equal flop; each
+  merge was checked as equal D given equal Q.
+
+The change that keeps the RTL's names and encodings is in the synthesis
+script: ``-nofsm`` on both ``synth`` calls, a plain ``opt`` ahead of the
+renaming and ``opt_clean -purge`` after it. Tried on the whole design it
+names all 16,162 flops after RTL registers (68,417.6 um2 against 68,419.5,
+62,196 cells against 61,914), and ``cse_cdc_handshake`` alone then passes a
+plain name-paired proof (87 of 87 flops). It changes 6,640 flop names, so
+the crossing entries of the sign-off configuration, ``scripts/bank_paths.tcl``
+and ``scripts/defect_database.py`` need their names updated, and the layout
+must be rebuilt from synthesis; none of that has been run. Not decided by the
+own proof: six RTL flops ``completion.g_line[0..5].stage[55]`` without a
+partner, which no proved point needed, and power-up state.
+
+Excerpt of the run's output
+---------------------------
+
+The verdict and failing items as printed (lines cut at 160 characters; the
+``[open: ...]`` tails quote the pending rows as they stood before the run)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  design       14 of 14 items passed, 111 s
+    PASS  bench        16 of 16 items passed, 167 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 408 s
+    PASS  gatesim      24 of 24 items passed, 737 s
+    PASS  mutants      2 of 2 items passed, 795 s
+    PASS  crossings    7 of 7 items passed, 1345 s
+    OPEN  rtl          4 of 6 items passed, 1474 s
+            fail registers: 2165 of 16209 registers' next states differ from the RTL: apb_regs.bus_write_data[0], apb_regs.bus_write_data[1], apb_regs.bus_write_dat ...
+            fail macros: 616 of 1404 macro inputs differ from the RTL: template_store.g_macro[3].macro.ram/addr_in[0], template_store.g_macro[3].macro.ram/addr_in[1 ...
+    OPEN  lvs          6 of 7 items passed, 1634 s
+            fail shorts: 1434 shorts: VDD to VSS to _00036_ to _00046_, _05284_ to apb_prdata[30] to clknet_0_g_channel[1].g_bank[3].bank.entry1_clk to clknet_0_g_c ...
+    OPEN  drc          3 of 22 items passed, 2806 s
+            fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (163.79, 208.54) in simeulue_cse, (35.95, 190.25) in simeulue_cse, (227. ...
+            fail rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (159.40, 214.59) in simeulue_cse, (146.83, 205.91) in simeulue_cse, (17 ...
+            fail rule/M4.AUX.3: 536 of 'M4 may not bend' at (163.52, 210.34) in simeulue_cse, (163.62, 210.34) in simeulue_cse, (163.33, 211.15) in simeulue_cse and ...
+            fail rule/M4.S.1: 416 of 'Min. vertical spacing between M4 : 24nm' at (163.57, 208.15) in simeulue_cse, (163.57, 208.16) in simeulue_cse, (163.57, 210.8 ...
+            fail rule/M4.S.2: 512 of 'Min. horizontal spacing between M4 : 40nm' at (165.91, 215.77) in simeulue_cse, (165.88, 215.77) in simeulue_cse, (164.34, 214 ...
+            fail rule/M5.AUX.3: 10 of 'M5 may not bend' at (163.51, 203.03) in simeulue_cse, (163.51, 203.12) in simeulue_cse, (152.64, 198.90) in simeulue_cse and  ...
+            fail rule/M5.S.2: 144 of 'Min. vertical spacing between M5 : 40nm' at (163.93, 215.37) in simeulue_cse, (163.93, 215.34) in simeulue_cse, (158.99, 213.6 ...
+            fail rule/M6.AUX.3: 6 of 'M6 may not bend' at (163.48, 218.82) in simeulue_cse, (163.56, 218.82) in simeulue_cse, (223.41, 143.31) in simeulue_cse and 3 ...
+            fail rule/M6.S.1: 6 of 'Min. vertical spacing between M6 : 32nm' at (162.75, 207.71) in simeulue_cse, (162.75, 207.73) in simeulue_cse, (91.78, 261.73)  ...
+            fail rule/M6.S.2: 62 of 'Min. horizontal spacing between M6 : 40nm' at (159.55, 212.24) in simeulue_cse, (159.59, 212.24) in simeulue_cse, (162.99, 212. ...
+            fail rule/M7.AUX.3: 4 of 'M7 may not bend' at (46.68, 343.03) in simeulue_cse, (46.68, 343.21) in simeulue_cse, (46.68, 347.00) in simeulue_cse and 1 mo ...
+            fail rule/M7.S.2: 28 of 'Min. vertical spacing between M7 : 40nm' at (163.86, 209.26) in simeulue_cse, (163.86, 209.27) in simeulue_cse, (164.11, 210.54 ...
+    PASS  placement    4 of 4 items passed, 2969 s
+    PASS  power        4 of 4 items passed, 4098 s
+    PASS  grid         7 of 7 items passed, 4535 s
+    OPEN  electrical   10 of 13 items passed, 4900 s
+            fail slew/func/SS: 11 pins over; worst pf_regs.b_index_q[4]_reg/D 0.3833 ns (at most 0.32), _91788_/D 0.3805 ns (at most 0.32) [open: no routed database ...
+            fail slew/shift/SS: 11 pins over; worst pf_regs.b_index_q[4]_reg/D 0.3833 ns (at most 0.32), _91788_/D 0.3805 ns (at most 0.32) [open: no routed databas ...
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[0], scan_out[2], scan_out[3], scan_out[5], scan_out[6] [open: no routed da ...
+    PASS  parasitics   3 of 3 items passed, 4903 s
+    OPEN  slack        29 of 36 items passed, 4907 s
+            fail setup/func/SS: -0.087733 ns (at least 0), pf_regs.a_select_q[20]_reg/QN to apb_regs.command_rdata[19]_reg/D; 67 of 34107 endpoints miss, by 1.521 n ...
+            fail hold/func/SS: -0.007958 ns (at least 0), g_channel[3].bank_op_a_set[11]_reg/QN to pf_regs.g_pf[0].g_register[0].register_value[28]_reg/SI; 4 of 341 ...
+            fail hold/func/TT: -0.007677 ns (at least 0), g_channel[3].bank_op_a_set[11]_reg/QN to pf_regs.g_pf[0].g_register[0].register_value[28]_reg/SI; 12 of 34 ...
+            fail hold/func/FF: -0.01357 ns (at least 0), g_channel[3].bank_op_b_keep[9]_reg/QN to pf_regs.g_pf[1].g_register[13].register_value[25]_reg/SI; 60 of 34 ...
+            fail hold/shift/SS: -0.062856 ns (at least 0), apb.reply_rdata[5]_reg/QN to apb_prdata[5]_reg/D; 29 of 34107 endpoints miss, by 1.053 ns in all [open: n ...
+            fail hold/shift/TT: -0.053885 ns (at least 0), apb.reply_rdata[5]_reg/QN to apb_prdata[5]_reg/D; 45 of 34107 endpoints miss, by 1.04 ns in all [open: no ...
+            fail hold/shift/FF: -0.048593 ns (at least 0), apb.reply_rdata[5]_reg/QN to apb_prdata[5]_reg/D; 93 of 34107 endpoints miss, by 1.176 ns in all [open: n ...
+    PASS  corners      11 of 11 items passed, 4907 s

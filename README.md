@@ -8,77 +8,98 @@ Bus Master Enable, MSI-X and VF Enable events to the rest of the controller.
 It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 100 MHz APB port for firmware.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The picture shows the placed block (run place-6, commit 988731e): 16 state
-banks in two tiers of eight along the north and south edges, facing in pairs
-across four channels, with their logic at the hub end of each channel, and
-the four template macros in the hub band between the tiers.
+The picture shows the routed block after the router's first pass (run
+final-1, commit 6c96d09): 16 state banks in two tiers of eight along the
+north and south edges, facing in pairs across four channels, with their
+logic at the hub end of each channel, and the hub band between the tiers
+with the template macros, the PF register file and the issue logic. The
+placed block is in runs/place.png (run place-6).
 
 ## Targets and results
 
 The layout figures come from the runs named in each row, listed in
 runs/runs.rst. Runs place-7, cts-3 and grt-2 are `make` of the stages on
-commits c355a3b, ccd7913 and 7ee3784, with the same RTL and synthesis.
-The bench, mutant and coverage figures come from `signoff run --only
-lock,design,bench,mutants,coverage` on commit 406406e. The RTL is that of
-commit 988731e throughout. Timing rests on the SRAMs' typical-only Liberty, so
-it is an estimate on the paths to and from the macros.
+commits c355a3b, ccd7913 and 7ee3784; runs route-4 and final-1 are `make
+route` on commit df2fa78 and `make eco final gds` on commit 6c96d09, with the
+same RTL and synthesis. Run signoff-1 is the first whole sign-off run, on
+the final-1 database (runs/signoff.rst). The RTL is that of commit 988731e
+throughout. Timing rests on the SRAMs' typical-only Liberty, so it is an
+estimate on the paths to and from the macros.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -45.6 ps (TNS -0.08 ns) at global route with propagated clocks (run grt-2) | open: not yet judged on extracted parasitics |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -4.2 ps at global route (run grt-2), 9,197 hold buffers | open |
-| clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival | gated and ungated branches 568 to 590 ps at SS before repair (run cts-3) | open: not judged by sign-off |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-2); detailed route stopped in its first pass with 20,844 violations at 90% of it (runs route-1 and route-2) | open |
-| latency | at most 12 cycles, every bank | 11 cycles on RTL (bench `latency`) | met on RTL; netlist not simulated yet |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-1); -45.6 ps at global route (run grt-2) | open |
+| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift on the first-pass route (run signoff-1); 9,197 hold buffers | open |
+| clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival | gated and ungated branches 568 to 590 ps at SS before repair (run cts-3); run signoff-1 had not reported the clocks check when this record was written | open |
+| routing | no overflow, M1 to M7 for signals | no global-route overflow (runs grt-2, grt-3); the detailed router's first pass leaves 31,082 markers, most at the PF register file, and the router is stopped after it (run route-4, runs/routing.rst) | open |
+| latency | at most 12 cycles, every bank | 11 cycles on RTL (bench `latency`); the bench passes on the synthesised and the final netlist (run signoff-1, gatesim) | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | met on RTL |
-| per-bank spine slack at SS | all positive | worst +81.5 ps (channel 3 return) on the run grt-2 database with its clock tree, placement parasitics (runs/bank_paths.txt) | met before detailed route |
-| SLVT share | at most 25% of cells | 0.0% of 80,280 cells (run grt-2) | met |
+| per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (runs/bank_paths.txt) | met |
+| SLVT share | at most 25% of cells | 0.0% of 80,280 standard cells (run final-1) | met |
 | outline | twice as high as wide | die 257.3 x 514.6 um | met |
 | starting utilisation | 53% | 53.4% at the floorplan | met |
 | pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | met |
-| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,021 or 2,022 flops in each chain, 2 lockup latches (run place-7); every bit of all eight chains shifts through on its scan netlist (`scripts/scan_shift.sh`, runs/own-checks.rst) | met on the scan netlist; final netlist not simulated |
-| static IR drop | 3% per rail | not analysed | open |
+| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,021 or 2,022 flops in each chain, 2 lockup latches (run place-7); every bit of all eight chains shifts through on the final netlist of run final-1 (`scripts/scan_shift.sh`) | met |
+| static IR drop | 3% per rail | not reported yet: run signoff-1 had not reported the ir check when this record was written | open |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | met |
 | coverage | 90% of RTL lines and branches | 100% and 99.8% (commit 406406e, runs/coverage.rst) | met, in CI |
 | size | about 50,000 cells placed (estimate) | 61,914 at synthesis, 65,037 placed with scan, 80,280 after the clock tree and hold repair | estimate corrected in doc/plan.rst |
-| sign-off | SIGNOFF PASS | not run whole; lock, design, bench, mutants and coverage pass in CI, and `--early` passes on the placed database | open |
+| sign-off | SIGNOFF PASS | run signoff-1 (runs/signoff.rst) on the first-pass route: 15 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, parasitics, corners), rtl, lvs, drc, electrical and slack are open, the rest had not reported when this record was written | open |
 
 ## Status
 
-The design is not signed off, and the whole sign-off run has not been made
-yet. What is closed and what is open:
+The design is not signed off. The first whole sign-off run (run signoff-1,
+runs/signoff.rst) was made on the database that the detailed router leaves
+after its first pass, and its verdict is not yet known: the run was still in its timing audit, with clocks, sdc, constrained, exceptions, ir, routing, macros, goals and record not reported, when this record was written. What is closed and what
+is open:
 
 * Closed: the specification (doc/interface.rst), the plan and its design
   review, the Python reference model, the two Murphi models, the full RTL at
   `MERGE_UNITS` = 16 (frozen), the twelve-run testbench with its mutants and
   line and branch coverage in CI, the constraints by mode, scan insertion
-  with its shift simulation, the clock trees with balanced gated branches,
-  global routing without overflow, and the project's own checks, each seen
-  to fail on a design defect (runs/own-checks.rst).
-* Open: detailed routing. Its first pass took over an hour and 37 GB and
-  left about 21,000 violations (run route-1), and a second run without fill
-  ahead of the router went at the same pace (run route-2). Both were
-  stopped in their first pass, so there is no routed database, GDS,
-  hand-off view or whole sign-off run yet (runs/routing.rst). Where the
-  router spends its time is not yet found. The stages after the detailed
-  route (the ECO round, fill and extraction, the GDS stream and `make
-  signoff`) are written but have not run; the view targets were tried only
-  on a copy of a global-routed database. Setup misses by 45.6 ps at global
-  route (runs/routing.rst). Each open sign-off item has a row in
-  `signoff/pending`.
-* The ECO round on the routed database (`flow/lib/eco.tcl`) is off for the
-  first routed pass (`eco(enabled)` is 0) and has never run.
-* On the synthesised netlist the four-state reset simulation reaches no
-  unknown control output, but the initialisation sweep does not end
-  (runs/own-checks.rst). This is not yet traced.
+  with its shift simulation (passing on the final netlist), the clock trees
+  with balanced gated branches, global routing without overflow, fill, the
+  GDS stream, the hand-off views, and the project's own checks, each seen
+  to fail on a design defect (runs/own-checks.rst). In run signoff-1 the
+  function and logic checks pass but `rtl`, and placement, grid, power,
+  parasitics and corners pass on the layout.
+* Open: detailed routing. The router's first pass takes 90 minutes at 14
+  threads and leaves 31,082 markers, 7,300 of them in eight 10 um squares
+  of the PF register file, where its flops, their clock buffers and hold
+  buffers stand at about four cells a square micron; its second pass went
+  no faster (runs route-3 and route-4, runs/routing.rst). The router is
+  stopped after the first pass (`route(end_iteration)` 0), so `routing`,
+  `drc` and `lvs` fail on its markers and shorts. The next flow change is to
+  spread the PF register file before the clock tree and to route to the end.
+* Open: `rtl`. Synthesis re-encodes four state machines to one-hot and names
+  some flops after aliases, so the check pairs registers wrongly; an own
+  proof with the right pairing found no difference. The synthesis change
+  that keeps the RTL's names and encodings is written down in
+  runs/signoff.rst and needs the layout rebuilt from synthesis.
+* Open: timing on the first-pass route (run signoff-1): setup -87.7 ps at
+  SS (67 endpoints, the PF register read into the APB debug reply), hold
+  -13.6 ps at FF (60 endpoints, bank operation registers into PF register
+  scan inputs), and in the shift mode -62.9 ps of hold on the APB reply
+  into `apb_prdata`. Eleven pins are over the slew limit, in the PF register
+  file, and five `scan_out` ports are driven by their chains' last flops
+  with no port buffer.
+* The ECO round on the routed database (`flow/lib/eco.tcl`) is off
+  (`eco(enabled)` is 0) and has never run: it waits for a clean route.
+* On the synthesised netlist the four-state reset simulation stalls: two
+  registers without reset, `side_effect.slot[2]` and `drain[0]`, are loaded
+  with 0 in idle through logic that computes q AND NOT q over separate
+  cells, which four-state simulation keeps X (runs/own-checks.rst). The
+  design change is a synchronous reset on both; it has not been made.
 * The branches of the clock tree spread from 571 to 677 ps after repair,
   against 568 to 590 ps after balancing; the branch that moved was not
   traced (runs/clock-tree.rst).
 * Surviving mutants, each written down in runs/mutants.rst: in the control
   draw the PF select of an APB template read and a write-buffer pop when the
   buffer is empty, both of which change nothing at the ports.
+* `make signoff` has not been run through from an empty `build/`; its
+  stages were run one by one on the existing build for run signoff-1.
 
 ## RTL freeze
 
