@@ -618,3 +618,21 @@ makes it names that reason.
      - ``apb_``, ``pclk``, ``presetn``
    * - south edge
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``cse_side_effect``: the sweep counters (``slot``, ``gap``, ``drain``)
+       take the synchronous reset as well as their clear in idle; no
+       behaviour at the ports changes
+     - failing test: the four-state reset simulation on the synthesised
+       netlist (``scripts/reset_x.sh`` on ``1_synth.v``) kept STATUS unknown
+       after reset, because synthesis builds the idle clear of ``slot[2]``
+       and ``drain[0]`` from logic that computes q AND NOT q over separate
+       cells, which stays unknown from an unknown start
+       (runs/own-checks.rst)

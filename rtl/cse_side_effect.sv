@@ -241,6 +241,16 @@ module cse_side_effect #(
         job_func <= 12'd0;
         job_vf_enable_event <= 1'b0;
       end
+    end else if (phase == PHASE_SLOTS && slot_end && last_slot && more_pfs) begin
+      job_func[11:10] <= job_func[11:10] + 2'd1;
+    end
+  end
+
+  // The sweep counters are reset as well as cleared in idle: synthesis builds
+  // the idle clear from logic that a four-state netlist simulation cannot
+  // resolve without a known start (runs/own-checks.rst, reset_x on the netlist).
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase == PHASE_IDLE) begin
       slot <= 3'd0;
       gap <= 7'd0;
       drain <= 4'd0;
@@ -248,9 +258,6 @@ module cse_side_effect #(
       if (slot_end) begin
         gap <= 7'd0;
         slot <= slot + 3'd1;
-        if (last_slot && more_pfs) begin
-          job_func[11:10] <= job_func[11:10] + 2'd1;
-        end
       end else begin
         gap <= gap + 7'd1;
       end
