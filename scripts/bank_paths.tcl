@@ -33,14 +33,11 @@ if {$spef ne ""} {
     estimate_parasitics -placement
 }
 
-# Synthesis names each flop after the net it drives, so a register on a module
-# output carries the name of the net outside. The issue unit's bus registers
-# are named after a station input (g_channel[c].station.op_*), the station's
-# after the channel nets (g_channel[c].bank_op_*) and bank inputs
-# (g_channel[c].g_bank[i].bank.op_a_valid), a bank's merged word after bits
-# 32i to 32i+31 of its channel's return bus, the return station's word after
-# bits 32c to 32c+31 of completion.ret_data, and a bank's input valid flop
-# after the enable of its access clock gate.
+# Synthesis names each flop after the RTL variable it holds, in the module
+# that holds it: the issue unit's bus registers are issue.op_*, the station's
+# g_channel[c].station.bank_op_*, a bank's merged word
+# g_channel[c].g_bank[i].bank.merged_data and the return station's word
+# g_channel[c].station.ret_data.
 proc cells {pattern} {
     set found [get_cells -hier -quiet -regexp $pattern]
     if {![llength $found]} {
@@ -80,21 +77,21 @@ proc worst_path {from to} {
 }
 
 # paths
-set issue [cells {^(issue\..*|g_channel\[[0-3]\]\.station\.op_[ab]_\w+(\[[0-9]+\])?_reg)$}]
+set issue [cells {^issue\..*}]
 set bank_rows {}
 set channel_rows {}
 for {set channel 0} {$channel < 4} {incr channel} {
-    set outbound [cells [format {^g_channel\[%d\]\.(bank_op_.*|g_bank\[[0-3]\]\.bank\.op_[ab]_valid_reg)$} $channel]]
+    set outbound [cells [format {^g_channel\[%d\]\.station\.bank_op_.*_reg$} $channel]]
     set outbound_gates [cells [format {^g_channel\[%d\]\.station\.op_[ab]_gate\..*} $channel]]
     set return_station [concat \
-        [word_cells {completion\.ret_data} $channel] \
+        [word_cells [format {g_channel\[%d\]\.station\.ret_data} $channel] 0] \
         [cells [format {^g_channel\[%d\]\.station\.ret_(valid|uncorrectable)_reg$} $channel]]]
 
     for {set position 0} {$position < 4} {incr position} {
         set bank [format {^g_channel\[%d\]\.g_bank\[%d\]\.bank\.} $channel $position]
-        set inputs [cells "$bank\(input_.*|access_gate\\.enable_reg\)\$"]
+        set inputs [cells "$bank\input_.*_reg\$"]
         set merged [concat \
-            [word_cells [format {g_channel\[%d\]\.bank_ret_data} $channel] $position] \
+            [word_cells "$bank\merged_data" 0] \
             [cells "$bank\(ret_valid|ret_uncorrectable\)_reg\$"]]
         lappend bank_rows [list "bank [expr {4 * $channel + $position}]" \
             [worst_path $outbound $inputs] [worst_path $merged $return_station]]

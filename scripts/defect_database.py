@@ -7,7 +7,7 @@ import sys
 import odb
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-SLOW_BANK_FLOP = "g_channel\\[1\\].g_bank\\[1\\].bank.access_gate.enable_reg"
+SLOW_BANK_FLOP = "g_channel\\[1\\].g_bank\\[1\\].bank.input_valid_reg"
 SLOW_CHAIN_BUFFER = "BUFx2_ASAP7_75t_R"
 SLOW_CHAIN_LENGTH = 64
 MOVED_PIN = "cpl_valid"

@@ -72,12 +72,12 @@ reason = "APB addresses are byte addresses of 32-bit registers, and bits [1:0] s
 # Clock-domain crossings between clk and pclk (doc/model.rst, APB crossing)
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb.request_reg", "apb.acknowledge_reg"]
+from = ["apb.request_reg", "crossing.acknowledge_reg"]
 reason = "four-phase request and acknowledge, each a level held until the other side answers, through two-flop synchronisers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb.core_reset_sync.data_in_reg"]
+from = ["core_rst_n_reg"]
 reason = "the core's registered reset state crosses as a level into a two-flop pclk synchroniser that starts with the core up"
 
 [[crossing]]
@@ -93,5 +93,5 @@ reason = "the access is held stable in pclk flops while the request is up, and t
 
 [[crossing]]
 scheme = "qualified"
-from = ["apb.reply_rdata[*]_reg"]
+from = ["crossing.reply_rdata[*]_reg"]
 reason = "the reply is held stable in clk flops while the acknowledge is up, and the APB side captures it once, enabled by the synchronised acknowledge"

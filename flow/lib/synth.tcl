@@ -26,16 +26,21 @@ setattr -unset init
 hierarchy -check -top $::env(FLOW_TOP)
 
 # generic synthesis, flat, with Kogge-Stone carry chains
-synth -flatten -top $::env(FLOW_TOP) -run :fine -noabc -extra-map $synth(carry_map)
-synth -top $::env(FLOW_TOP) -run fine: -noabc -extra-map $synth(carry_map)
+synth -flatten -top $::env(FLOW_TOP) -run :fine -noabc -nofsm -extra-map $synth(carry_map)
+synth -top $::env(FLOW_TOP) -run fine: -noabc -nofsm -extra-map $synth(carry_map)
 chformal -remove
 delete {t:$print}
-opt -purge
+opt
 
 # Flops take the names of the RTL bits they hold (q[3]_reg), so that
-# equivalence and scan stitching find them in the netlist.
+# equivalence and scan stitching find them in the netlist. State machines keep
+# their RTL encoding (-nofsm above). Net names are purged only after the
+# renaming: a purging opt_clean names each net after the alphabetically first
+# of its aliases (a port, a parent's net, or a net equal to the flop only after
+# optimisation), while a plain one keeps the variable that the flop drives.
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt_clean -purge
 
 # flops
 set dont_use_args {}
