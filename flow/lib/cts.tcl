@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 # The builder's own allowance for the clock gates' subtrees overshoots (the
 # gates with eight registers came 130 ps after those with 192), so it is
 # left out and the branches are balanced below.
+# No dummy loads: the builder put 1,268 of them on the trees, three on each
+# 32-register PF clock gate, whose trees overlap in the PF register file
+# where detailed routing stalled (runs/routing.rst); the branches are
+# balanced below with delay cells at their gates instead.
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 
 # SRAM clock pins on the register tree
 # Each pin joins the leaf net nearest to it among those below its old net
@@ -266,7 +270,7 @@ tee -file $build/reports/4_cts_pre_repair.rpt -append -quiet {report_worst_slack
 # timing repair
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+repair_hold $cts(hold_margin) $cts(hold_buffer_percent)
 global_connect
 
 # detailed placement

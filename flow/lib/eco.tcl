@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco(setup_margin)
-repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
+repair_hold $eco(hold_margin) $eco(hold_buffer_percent)
 join_regions
 
 # Cells that the repair left as they were are locked while the new and

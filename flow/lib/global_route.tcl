@@ -31,7 +31,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
-repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+repair_hold $route(hold_margin) $cts(hold_buffer_percent)
 join_regions
 detailed_placement
 global_connect

@@ -39,3 +39,24 @@ proc read_synthesised_netlist {} {
     link_design $::env(FLOW_TOP)
     read_constraints $::env(FLOW_SDC)
 }
+
+# Hold repair with the delay cells of layout(hold_cells) freed for it alone,
+# first as the layout constraints stand, then with test_mode and scan_en
+# held at 1 as in the shift mode. There the registers behind the APB clock
+# multiplexer take the core clock through it, about 180 ps after the core
+# registers at SS, so the clk to pclk crossings (the APB reply into
+# apb_prdata) become same-clock paths that the layout constraints do not show
+# (hold -62.9 ps at SS in shift on run signoff-1). Only the case analysis
+# changes, and it is set back afterwards.
+proc repair_hold {margin percent} {
+    global layout
+    set cells [get_lib_cells $layout(hold_cells)]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    set_case_analysis 0 [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    set_dont_use $cells
+}

@@ -255,6 +255,16 @@ foreach order $orders port $ports {
     if {$tie ne "NULL"} {
         $tie rename "$scan(out)_tie_$chain"
     }
+    # The port is driven through a buffer of its own, beside the last flop
+    # to start with; incremental placement then moves it toward the pin.
+    lassign $layout(port_buffer) buffer_cell buffer_in buffer_out
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "$scan(out)_buffer_$chain"]
+    lassign [$previous_inst getLocation] bx by
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm $buffer_in] connect $net
+    set net [odb::dbNet_create $block "$scan(out)\[$chain\]"]
+    [$buffer findITerm $buffer_out] connect $net
     $out connect $net
     set length [llength $order]
     set line [format "chain %d: %d flops, %d inversions (%s), %d lockup latches, %d clock branch changes, ends on %s" \

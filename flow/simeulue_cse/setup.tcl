@@ -101,6 +101,14 @@ set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* *_SL}
 # stages from scan insertion on
 # The scan flops stay free, so that repair can size them after the swap.
 set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQNx3* *_SL}
+# Hold repair may also use the delay cells, which the pattern above keeps
+# from every other step. With buffers alone, 9,299 hold buffers went in,
+# 8,000 of them on the scan links from one flop's QN to the next one's SI
+# (run grt-3), and 1,846 of those crowd the PF register file, where the
+# detailed router left most of its markers (run route-4).
+set layout(hold_cells) {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+# Each scan output gets a port buffer after stitching.
+set layout(port_buffer) {BUFx2_ASAP7_75t_R A Y}
 
 # clock tree
 # The SRAMs' clock pins come off the tree builder's macro tree and join the
