@@ -14,7 +14,7 @@ set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set start [clock seconds]
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt \
     -drc_report_iter_step 1 \
-    -droute_end_iter $route(end_iteration) -verbose 1
+    -droute_end_iter $droute(end_iteration) -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 set violations [detailed_route_num_drvs]
 record_check drc [expr {$violations == 0}] "$violations violations after detailed route"

@@ -77,7 +77,7 @@ global_route -end_incremental
 
 # detailed route
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-    -droute_end_iter $route(end_iteration) -verbose 1
+    -droute_end_iter $droute(end_iteration) -verbose 1
 set violations [detailed_route_num_drvs]
 record_check drc [expr {$violations == 0}] "$violations violations after the ECO route"
 global_connect

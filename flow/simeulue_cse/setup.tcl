@@ -89,7 +89,11 @@ set scan(lockup) DLLx1_ASAP7_75t_L
 set scan(bin_height) 2.16
 
 # placement
-set place(density) 0.62
+# Standard cells fill 15.6% of the core's free area (run place-7), but at a
+# target of 0.62 the placer packed the PF register file to 63% in 10 um bins,
+# which the clock tree and hold repair then took to 94% (run grt-3), where
+# the detailed router left most of its markers (run route-4).
+set place(density) 0.45
 set place(pad_left) 1
 set place(pad_right) 1
 set place(detail_pad) 0
@@ -136,12 +140,13 @@ set route(congestion_iterations) 20
 set route(setup_margin) 0
 set route(hold_margin) 5
 set route(repair_tns) 100
-# The router stops after its first pass (iteration 0): that pass took 98 min
-# at 14 threads and left 31,082 markers (run route-3), and the second pass
-# was a tenth through after 7 min. The first whole sign-off run is made on
-# the database as the first pass leaves it, until the cause of the slow
-# passes is found.
-set route(end_iteration) 0
+
+# detailed routing
+# The router's passes, 0 to end_iteration. It was stopped after its first
+# pass while the PF register file stood at up to 94% cell area in 10 um
+# bins (31,082 markers after 98 min, run route-3); with the register file
+# spread it routes to the end (64 is the router's own last pass).
+set droute(end_iteration) 64
 
 # fill
 # Fill comes in each flavour in use, as the placer fills each implant region
