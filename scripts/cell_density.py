@@ -11,6 +11,7 @@ the count of flops, hold cells, clock buffers and other cells in each.
 Fails on a missing database or one without placed cells."""
 import argparse
 import collections
+import os
 import sys
 
 
@@ -43,6 +44,8 @@ def main():
         import odb
     except ImportError:
         fail("needs OpenROAD's Python (openroad -python -exit ...)")
+    if not os.path.isfile(args.database):
+        fail(f"no database at {args.database}")
     database = odb.dbDatabase.create()
     try:
         odb.read_db(database, args.database)
