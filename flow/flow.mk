@@ -3,7 +3,9 @@
 DESIGN      ?= simeulue_cse
 BUILD       ?= build/$(DESIGN)
 THREADS     ?= 8
-ROUTE_THREADS ?= 14
+# The detailed router runs at 8 threads: at 14 it took 23 GB a fifth of the
+# way through its first pass and was stopped for memory beside a sign-off run.
+ROUTE_THREADS ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 FLOW_DESIGN ?= flow/$(DESIGN)

@@ -35,8 +35,16 @@ repair_hold $route(hold_margin) $cts(hold_buffer_percent)
 join_regions
 detailed_placement
 global_connect
-tee -variable messages {global_route -end_incremental -verbose \
-    -congestion_report_file $build/reports/5_1_grt_congestion.rpt}
+# The incremental route can stop on a wrapped edge usage (GRT-0229, usage
+# 65535, seen after repair on this block): the whole design is then routed
+# again from scratch on the repaired placement.
+set report $build/reports/5_1_grt_congestion.rpt
+if {[catch {tee -variable messages [list global_route -end_incremental -verbose \
+        -congestion_report_file $report]} error]} {
+    puts "global route: the incremental route stopped ($error); routing the whole design again"
+    tee -variable messages [list global_route -congestion_iterations $route(congestion_iterations) \
+        -allow_congestion -verbose -congestion_report_file $report]
+}
 puts "global-route repair: [expr {[clock seconds] - $start}] s"
 
 # overflow
