@@ -31,6 +31,19 @@ name = "apb_*"
 modes = ["func"]
 output_ns = [0.0, 4.5]
 
+# The scan ports in the functional mode, where the chains do not shift: their
+# ends stay timed at half a period so that no endpoint is unconstrained
+# (constraints/func.sdc, south edge).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
