@@ -246,3 +246,40 @@ own with ``SCAN_SHIFT_BUILD`` pointing at that build::
 
 The final netlist, with its clock tree, delay cells and hold buffers, has not
 been flushed yet, as there is no routed database.
+
+Four-state reset on the rebuilt netlists
+----------------------------------------
+
+With the sweep counters of ``cse_side_effect`` reset (commit 1546970), the
+check passes on the synthesised netlist of run synth-2 (``RESET_X_WORK=...
+bash scripts/reset_x.sh build/simeulue_cse/1_synth.v``)::
+
+    reset_x: pass on the netlist build/simeulue_cse/1_synth.v, no control output unknown in 3198 cycles, 3 completions
+    1 passed, 0 failed
+
+On the final netlist of run final-1, as run by ``make signoff`` for run
+signoff-2, it fails first on the scan outputs::
+
+    reset_x: FAIL, after reset: scan_out is unknown in cycle 1 after reset, 32212 findings in 29416 cycles on the netlist build/simeulue_cse/6_final.v
+
+In the RTL and the synthesised netlist ``scan_out`` is tied low; after scan
+insertion each port is driven by the last flop of its chain, and no scan
+flop has a reset, so the port is unknown in the functional mode until the
+chain is shifted. The test bench lists ``scan_out`` among the outputs that
+must be known after reset, and the check stays as it is; the design change
+is to gate each ``scan_out`` with ``test_mode`` at scan insertion, which has
+not been made (pending row ``reset_x_netlist``).
+
+Names after the synthesis change
+--------------------------------
+
+Synthesis now names each flop after the RTL variable it holds (commit
+7756f37), so ``scripts/bank_paths.tcl`` reads the station's
+``bank_op_*``, the banks' ``input_*`` and ``merged_data`` and the return
+station's ``ret_data`` registers by those names. On the database of run
+grt-4, with placement parasitics (``make check-bank-paths
+CHECK_DATABASE=build/simeulue_cse/5_1_grt.odb``), every pattern matched and
+the check passed with a worst spine slack of +63.6 ps (channel 0 return).
+``scripts/defect_database.py`` now slows ``bank.input_valid_reg`` (the flop
+that the enable of a bank's access clock gate was named after before); the
+self-test has not been run again on a database with the new names.

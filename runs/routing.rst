@@ -175,3 +175,54 @@ the PF register file's cells, or a partial placement blockage over its
 area) and to see why its paths take so many hold buffers, judged at global
 route by the cell density there, and then to route to the end.
 
+
+Spreading the PF register file, runs place-8 to grt-4
+-----------------------------------------------------
+
+``scripts/cell_density.py`` bins the standard-cell area of a database in the
+same 10 um squares as the marker script. On the route-4 database (grt-3
+placement) the busiest square held 94.2% cell area, and every one of the
+twelve busiest stood at 73% or more; at detailed placement (run place-7)
+the same squares had held at most 63%. Standard cells fill only 15.6% of
+the core's free area (core less macros), so the placer's target density of
+0.62 let the register file pack itself, and the clock tree and hold repair
+then added about a third again in those squares (166 clock cells in the
+busiest one: 1,268 dummy loads in the design, five BUFx12 on each PF
+register's clock gate, and the delay cells that balance the gates).
+
+Changes, all judged at global route (run grt-4, runs/runs.rst):
+
+* Placement density 0.45 (commit 7618783): the busiest square after
+  detailed placement holds 44.7% (63.3% in place-7), with setup met and
+  hold -8.4 ps before the tree.
+* No dummy loads on the clock trees (commit bc188d3).
+* Hold repair may use the delay cells HB1 to HB4 (RVT), which every other
+  step keeps out (commit bc188d3): 6,460 HB4xp67 and 2 BUFx2 went in at the
+  tree and global route, against 9,299 BUFx2 in grt-3; their area is about
+  the same (659 against 679 um2), the cell count a third lower.
+* Hold repair runs a second time with test_mode and scan_en at 1, so that
+  the APB branch's shift-mode hold (the core clock through the APB clock
+  multiplexer) is repaired in the flow (commit bc188d3); at the tree it
+  found 33 endpoints, worst ``apb.acknowledge_sync.first_stage_reg/D`` at
+  -46.5 ps, and mended them with 34 cells.
+
+The result at global route (grt-4): 77,259 cells (80,280 in grt-3), no
+overflow, setup -83.2 ps (TNS -1.21 ns) and hold -17.5 ps; the busiest
+squares are now a channel of the south tier's bank logic (x 150 to 170 um,
+y 150 to 170 um, 73% to 83%, 172 to 188 scan flops each, confined to the
+channel's region) and the PF register file's clock gates (x 90 um, y 240
+um, 82%: 53 ICGs, 64 BUFx12 gate roots and 78 balance cells in one
+square). No square of the PF register file's flops and multiplexers is
+among the ten busiest.
+
+Global route on these changes stopped twice in its incremental route after
+repair with GRT-0229 (a vertical edge usage of 65535, a count that wrapped
+below zero). A probe that closed the incremental window after each repair
+step passed repair_design, setup repair and both hold repairs, and stopped
+at the legalisation (join_regions and detailed_placement, which moves most
+of the 65,000 cells a little). The stage now routes the whole design again
+when the incremental route stops (commit ae2e8b8). That whole route takes
+the slack from +0.1 ps, as repair left it on its incremental routes, to
+-83.2 ps: repair was judged on routes that were then replaced. The next
+change is to legalise with the unchanged cells locked, as the ECO round
+does, so that the incremental route stays usable; it has not been tried.

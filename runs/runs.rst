@@ -10,7 +10,9 @@ route's parasitics. Overflow and DRC are given from global and detailed
 routing on. Runs place-1 to place-5 were made on working copies between the
 commits named, while the hub was being pipelined; place-6 is ``make place`` on
 commit 988731e. Runs place-7, cts-3 and grt-2 are ``make`` of each stage on the commit
-named, and the others were made on working copies between those commits. The records are in placement-timing.rst, clock-tree.rst and
+named, and the others were made on working copies between those commits. Runs synth-2 to
+grt-4 are ``make grt`` from an empty build on a working copy whose flow
+files equal those of the last commit named in each row. The records are in placement-timing.rst, clock-tree.rst and
 routing.rst.
 
 .. list-table::
@@ -216,3 +218,43 @@ routing.rst.
      - 31,082
      - 80,280 and 1,846,270 fill
      - 
+   * - synth-2
+     - side-effect sweep counters reset (commit 1546970), synthesis with the RTL's encodings and names (commit 7756f37)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 68,413 (Yosys, macros included)
+   * - place-8
+     - synth-2, hold repair with delay cells and in the shift mode, scan port buffers, no dummy clock loads (commit bc188d3), placement density 0.45 (commit 7618783)
+     - detailed placement
+     - 0.0
+     - 0
+     - -8.4
+     - 
+     - 
+     - 66,171
+     - 11,031
+   * - cts-4
+     - place-8 database, same commits
+     - clock tree
+     - 0.0
+     - 0
+     - +3.9
+     - 
+     - 
+     - 76,973
+     - 12,435
+   * - grt-4
+     - cts-4 database, whole route again after the incremental route stopped (commit ae2e8b8)
+     - global route
+     - -83.2
+     - -1.21
+     - -17.5
+     - 0
+     - 
+     - 77,259
+     - 12,468

@@ -1,6 +1,91 @@
 Sign-off
 ========
 
+Run signoff-2
+-------------
+
+Run signoff-2 is the first whole sign-off run to reach its verdict: ``make
+signoff SIGNOFF_ARGS="--record -j 6"`` (signoff 1.6d) on commit 8ac904b,
+whose stages were all up to date in its build, so that ``make`` wrote the
+hand-off views again and ran ``scripts/signoff_all.sh``, that is ``signoff
+run signoff/simeulue_cse.toml --record -j 6`` with the project's own checks
+beside it. The database is that of run final-1 (the router's first pass
+only, 31,082 markers, with fill, extraction and GDS), the same one that run
+signoff-1 judged in part. Both modes, ``func`` and ``shift``, were timed at
+SS, TT and FF. The run took 9,754 s (2 h 43 min) to its last check.
+
+Verdict: ``SIGNOFF FAIL``, not signed off. 15 checks pass (lock, size,
+design, structure, bench, coverage, equiv, crossings, gatesim, placement,
+mutants, parasitics, corners, grid, power); rtl, routing, drc, lvs, slack,
+clocks, electrical and sdc are open (each has a pending row); macros, ir,
+constrained, exceptions, goals and record fail only because their pending
+rows, written while they had not reported, no longer match a failing item.
+Those six checks pass on this database, and their rows are removed. The run
+wrote ``runs/signoff.csv`` (15 figures: setup -0.0877 ns, hold -0.0629 ns,
+110.1 mW, 12,574 um2 of standard cells, 1.13 m of wire, 68,488 timed
+endpoints, 9 exceptions over 171 endpoints).
+
+New against signoff-1, on the same database:
+
+* ``clocks`` is open: at TT, 14 of 16,171 clock pins are over the 60 ps
+  clock slew limit, worst ``config_data[5]_reg/CLK`` at 63.3 ps (both modes);
+  the other 11 items pass.
+* ``sdc`` is open: the functional SDC gives ``scan_in`` and ``scan_out``
+  half-period delays that no ``[[timing.port]]`` entry names. Commit
+  d607bfe adds the two entries with the SDC's budget; no sign-off run has
+  read them yet.
+* ``routing`` is open: 4 of 44 items pass; the others are rule classes of
+  the router's own check on the first-pass route (corner spacing on M2 to
+  M5, cut shorts on V2 to V6, cut spacing tables on V3 to V5, and 28 more),
+  most at the PF register file.
+* ``ir``, ``macros``, ``constrained``, ``exceptions`` and ``goals`` pass;
+  ``levels`` and ``faults`` have nothing to judge.
+
+The items that signoff-1 had already reported came out the same (the
+sections below). Of the own checks, floorplan, SLVT share (0.0%), the bank
+spine table (worst +114.4 ps), scan shift of all eight chains on the final
+netlist and reset_x on the RTL pass; reset_x on the final netlist fails,
+first on ``scan_out``, which the chains' last flops drive without a reset
+(runs/own-checks.rst, pending row ``reset_x_netlist``).
+
+Verdict lines as printed (cut at 120 characters)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 104 s
+    PASS  design       14 of 14 items passed, 110 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  bench        16 of 16 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 242 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 412 s
+    PASS  crossings    7 of 7 items passed, 493 s
+    PASS  gatesim      24 of 24 items passed, 939 s
+    OPEN  rtl          4 of 6 items passed, 1081 s
+    PASS  placement    4 of 4 items passed, 1123 s
+    PASS  mutants      2 of 2 items passed, 1176 s
+    OPEN  electrical   10 of 13 items passed, 3668 s
+    PASS  parasitics   3 of 3 items passed, 3672 s
+    OPEN  slack        29 of 36 items passed, 3677 s
+    PASS  corners      11 of 11 items passed, 3677 s
+    PASS  grid         7 of 7 items passed, 4152 s
+    OPEN  drc          3 of 22 items passed, 5238 s
+    PASS  power        4 of 4 items passed, 5293 s
+    FAIL  exceptions   3 of 4 items passed, 5995 s
+    FAIL  constrained  19 of 20 items passed, 5996 s
+    OPEN  clocks       11 of 13 items passed, 5997 s
+    OPEN  sdc          19 of 21 items passed, 5998 s
+    OPEN  lvs          6 of 7 items passed, 6799 s
+    FAIL  ir           2 of 3 items passed, 7608 s
+    FAIL  macros       11 of 12 items passed, 7839 s
+    OPEN  routing      4 of 44 items passed, 9754 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL simeulue_cse (not signed off): 15 passed; failed: macros, ir, constrained, exceptions, goals, record; open:
+
 Run signoff-1
 -------------
 

@@ -10,100 +10,113 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 
 ![routed layout](runs/route.png)
 
-The picture shows the routed block after the router's first pass (run
-final-1, commit 6c96d09): 16 state banks in two tiers of eight along the
-north and south edges, facing in pairs across four channels, with their
-logic at the hub end of each channel, and the hub band between the tiers
-with the template macros, the PF register file and the issue logic. The
-placed block is in runs/place.png (run place-6).
+The picture shows the block after the router's first pass (run final-1,
+commit 6c96d09): 16 state banks in two tiers of eight along the north and
+south edges, facing in pairs across four channels, with their logic at the
+hub end of each channel, and the hub band between the tiers with the
+template macros, the PF register file and the issue logic. The placed block
+is in runs/place.png (run place-6). The flow of the current commit has not
+yet produced a routed database (Status below).
 
 ## Targets and results
 
-The layout figures come from the runs named in each row, listed in
-runs/runs.rst. Runs place-7, cts-3 and grt-2 are `make` of the stages on
-commits c355a3b, ccd7913 and 7ee3784; runs route-4 and final-1 are `make
-route` on commit df2fa78 and `make eco final gds` on commit 6c96d09, with the
-same RTL and synthesis. Run signoff-1 is the first whole sign-off run, on
-the final-1 database (runs/signoff.rst). The RTL is that of commit 988731e
-throughout. Timing rests on the SRAMs' typical-only Liberty, so it is an
-estimate on the paths to and from the macros.
+Two sets of figures stand here, each naming its run (runs/runs.rst). The
+sign-off figures come from run signoff-2, the whole sign-off run on the
+database of run final-1 (build of commit 8ac904b: RTL of commit 988731e,
+the router's first pass only). The layout figures of the current flow come
+from runs synth-2 to grt-4, ``make grt`` from an empty build on commits
+1546970 to ae2e8b8 (side-effect counters reset, synthesis with the RTL's
+names, PF register file spread, delay cells for hold). Timing rests on the
+SRAMs' typical-only Liberty, so it is an estimate on the paths to and from
+the macros.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-1); -45.6 ps at global route (run grt-2) | open |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift on the first-pass route (run signoff-1); 9,197 hold buffers | open |
-| clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival | gated and ungated branches 568 to 590 ps at SS before repair (run cts-3); run signoff-1 had not reported the clocks check when this record was written | open |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow (runs grt-2, grt-3); the detailed router's first pass leaves 31,082 markers, most at the PF register file, and the router is stopped after it (run route-4, runs/routing.rst) | open |
-| latency | at most 12 cycles, every bank | 11 cycles on RTL (bench `latency`); the bench passes on the synthesised and the final netlist (run signoff-1, gatesim) | met |
-| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | met on RTL |
-| per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (runs/bank_paths.txt) | met |
-| SLVT share | at most 25% of cells | 0.0% of 80,280 standard cells (run final-1) | met |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -83.2 ps (TNS -1.21 ns) at global route (run grt-4) | open |
+| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow -17.5 ps at global route (run grt-4), with 6,462 hold cells, mostly HB4xp67 delay cells | open |
+| clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
+| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-4); the router's first pass on the final-1 placement leaves 31,082 markers (run route-4), and the current flow's route has not finished (runs/routing.rst) | open |
+| latency | at most 12 cycles, every bank | 11 cycles (bench `latency`, run signoff-2 goals); the bench passes on the synthesised and the final netlist (run signoff-2, gatesim) | met |
+| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
+| per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
+| SLVT share | at most 25% of cells | 0.0% of 80,280 standard cells (run signoff-2) | met |
 | outline | twice as high as wide | die 257.3 x 514.6 um | met |
-| starting utilisation | 53% | 53.4% at the floorplan | met |
+| starting utilisation | 53% | 53.0% at the floorplan (run synth-2) | met |
 | pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | met |
-| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,021 or 2,022 flops in each chain, 2 lockup latches (run place-7); every bit of all eight chains shifts through on the final netlist of run final-1 (`scripts/scan_shift.sh`) | met |
-| static IR drop | 3% per rail | not reported yet: run signoff-1 had not reported the ir check when this record was written | open |
+| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,020 or 2,021 flops in each chain, 2 lockup latches (run place-8); every bit of all eight chains shifts through on the final netlist of run final-1 (run signoff-2) | met |
+| static IR drop | 3% per rail | 2.09% (VSS) and 2.08% (VDD), 14.6 mV (run signoff-2) | met |
+| power | estimate | 110.1 mW at TT on the workload, 100.5 mW of it in the SRAM models (run signoff-2) | reported |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | met |
-| coverage | 90% of RTL lines and branches | 100% and 99.8% (commit 406406e, runs/coverage.rst) | met, in CI |
-| size | about 50,000 cells placed (estimate) | 61,914 at synthesis, 65,037 placed with scan, 80,280 after the clock tree and hold repair | estimate corrected in doc/plan.rst |
-| sign-off | SIGNOFF PASS | run signoff-1 (runs/signoff.rst) on the first-pass route: 15 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, grid, power, parasitics, corners), rtl, lvs, drc, electrical and slack are open, the rest had not reported when this record was written | open |
+| coverage | 90% of RTL lines and branches | 100% of 1,168 lines and 99.8% of 498 branches on the RTL of commit 1546970 (`signoff run --only lock,design,bench,mutants,coverage`, all pass) | met, in CI |
+| size | about 50,000 cells placed (estimate) | 61,894 at synthesis, 66,171 placed with scan, 77,259 after the clock tree and repair (run grt-4) | estimate corrected in doc/plan.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (run signoff-2, runs/signoff.rst): 15 checks pass; rtl, routing, drc, lvs, slack, clocks, electrical and sdc open; macros, ir, constrained, exceptions, goals and record failed only on stale pending rows, which are removed | open |
 
 ## Status
 
-The design is not signed off. The first whole sign-off run (run signoff-1,
-runs/signoff.rst) was made on the database that the detailed router leaves
-after its first pass, and its verdict is not yet known: the run was still in its timing audit, with clocks, sdc, constrained, exceptions, ir, routing, macros, goals and record not reported, when this record was written. What is closed and what
-is open:
+The design is not signed off. What is closed and what is open:
 
 * Closed: the specification (doc/interface.rst), the plan and its design
-  review, the Python reference model, the two Murphi models, the full RTL at
-  `MERGE_UNITS` = 16 (frozen), the twelve-run testbench with its mutants and
-  line and branch coverage in CI, the constraints by mode, scan insertion
-  with its shift simulation (passing on the final netlist), the clock trees
-  with balanced gated branches, global routing without overflow, fill, the
-  GDS stream, the hand-off views, and the project's own checks, each seen
-  to fail on a design defect (runs/own-checks.rst). In run signoff-1 the
-  function and logic checks pass but `rtl`, and placement, grid, power,
-  parasitics and corners pass on the layout.
-* Open: detailed routing. The router's first pass takes 90 minutes at 14
-  threads and leaves 31,082 markers, 7,300 of them in eight 10 um squares
-  of the PF register file, where its flops, their clock buffers and hold
-  buffers stand at about four cells a square micron; its second pass went
-  no faster (runs route-3 and route-4, runs/routing.rst). The router is
-  stopped after the first pass (`route(end_iteration)` 0), so `routing`,
-  `drc` and `lvs` fail on its markers and shorts. The next flow change is to
-  spread the PF register file before the clock tree and to route to the end.
-* Open: `rtl`. Synthesis re-encodes four state machines to one-hot and names
-  some flops after aliases, so the check pairs registers wrongly; an own
-  proof with the right pairing found no difference. The synthesis change
-  that keeps the RTL's names and encodings is written down in
-  runs/signoff.rst and needs the layout rebuilt from synthesis.
-* Open: timing on the first-pass route (run signoff-1): setup -87.7 ps at
-  SS (67 endpoints, the PF register read into the APB debug reply), hold
-  -13.6 ps at FF (60 endpoints, bank operation registers into PF register
-  scan inputs), and in the shift mode -62.9 ps of hold on the APB reply
-  into `apb_prdata`. Eleven pins are over the slew limit, in the PF register
-  file, and five `scan_out` ports are driven by their chains' last flops
-  with no port buffer.
+  review, the Python reference model, the two Murphi models, the full RTL
+  at `MERGE_UNITS` = 16 (frozen, with one later change named below), the
+  twelve-run testbench with its mutants and line and branch coverage in
+  CI, the constraints by mode, scan insertion with its shift simulation
+  (passing on the final netlist), global routing without overflow, fill,
+  the GDS stream, the hand-off views, the project's own checks, and a
+  whole sign-off run in both modes to its verdict (run signoff-2, made by
+  `make signoff` on an up-to-date build). In run signoff-2 the function
+  and logic checks pass but `rtl`, and placement, grid, IR drop, power,
+  macros, parasitics, corners, exceptions and constrained pass on the
+  layout.
+* RTL change after the freeze: the side-effect unit's sweep counters take
+  the synchronous reset (commit 1546970), for the failing four-state reset
+  simulation of the synthesised netlist, which now passes (run synth-2).
+  Bench, coverage and mutants pass on the changed RTL.
+* Open, detailed routing: on the final-1 placement the router's first pass
+  took 90 minutes at 14 threads and left 31,082 markers, most in the PF
+  register file, where cells stood at up to 94% of the area in 10 um
+  squares. The current flow spreads the register file (placement density
+  0.45; 44.7% at most after placement, and no PF flop square among the ten
+  busiest after the clock tree), uses delay cells for hold (a third fewer
+  hold cells) and drops the clock tree's dummy loads (runs place-8 to
+  grt-4). Its route runs to the router's last pass at 8 threads and had
+  not finished when this was written (runs/routing.rst). `routing`, `drc`
+  and `lvs` stay open until then.
+* Open, `rtl`: on the final-1 netlist 2,165 registers pair wrongly (one-hot
+  re-encoding and alias names); an own proof with the right pairing found
+  no difference. Synthesis now keeps the RTL's encodings and names (commit
+  7756f37); the check has not yet judged a netlist built that way.
+* Open, timing: setup -87.7 ps and hold -13.6 ps (func) and -62.9 ps
+  (shift) on the first-pass route (run signoff-2). The current flow repairs
+  hold in the shift mode too (test_mode and scan_en held at 1), and stands
+  at -83.2 ps setup and -17.5 ps hold at global route (run grt-4): its
+  incremental global route stopped after repair with GRT-0229 (a wrapped
+  edge usage) when legalisation ran inside it, and the whole route that
+  replaced it undid the repair's gains. Legalising with the unchanged cells
+  locked is the next change (runs/routing.rst).
+* Open, `clocks`: 14 clock pins over the 60 ps slew limit at TT (run
+  signoff-2); `electrical`: 11 data pins over the 320 ps slew limit at SS
+  and five `scan_out` ports without a port buffer (every `scan_out` now gets
+  one at scan insertion, not yet judged); `sdc`: the scan ports' functional
+  budgets, now named in the configuration (commit d607bfe), not yet judged.
+* Open, `reset_x_netlist`: on the final netlist `scan_out` is unknown after
+  reset, since each chain ends on an unreset scan flop; the change is to
+  gate `scan_out` with `test_mode` at scan insertion (runs/own-checks.rst).
 * The ECO round on the routed database (`flow/lib/eco.tcl`) is off
-  (`eco(enabled)` is 0) and has never run: it waits for a clean route.
-* On the synthesised netlist the four-state reset simulation stalls: two
-  registers without reset, `side_effect.slot[2]` and `drain[0]`, are loaded
-  with 0 in idle through logic that computes q AND NOT q over separate
-  cells, which four-state simulation keeps X (runs/own-checks.rst). The
-  design change is a synchronous reset on both; it has not been made.
-* The branches of the clock tree spread from 571 to 677 ps after repair,
-  against 568 to 590 ps after balancing; the branch that moved was not
-  traced (runs/clock-tree.rst).
+  (`eco(enabled)` is 0) and has never run; it legalises inside an
+  incremental global route, the step that met GRT-0229.
 * Surviving mutants, each written down in runs/mutants.rst: in the control
   draw the PF select of an APB template read and a write-buffer pop when the
   buffer is empty, both of which change nothing at the ports.
-* `make signoff` has not been run through from an empty `build/`; its
-  stages were run one by one on the existing build for run signoff-1.
+* `make signoff` has not been run from an empty `build/`: run signoff-2
+  came from `make signoff` on a build whose stages were up to date, and
+  the current flow has been run from an empty build through global route
+  only.
 
 ## RTL freeze
 
-The RTL is frozen at commit 988731e (doc/interface.rst, section RTL freeze).
+The RTL is frozen at commit 988731e (doc/interface.rst, section RTL freeze);
+one change has been made since, with its reason recorded there (commit
+1546970).
 The die is 257.31 um wide and 514.62 um high. `req_`, `sts_`, `clk` and
 `rst_n` are on the west edge, `cpl_` and `evt_` on the east edge, `apb_`,
 `pclk` and `presetn` on the north edge, and `scan_en`, `test_mode`,
