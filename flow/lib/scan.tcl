@@ -255,11 +255,22 @@ foreach order $orders port $ports {
     if {$tie ne "NULL"} {
         $tie rename "$scan(out)_tie_$chain"
     }
-    # The port is driven through a buffer of its own, beside the last flop
-    # to start with; incremental placement then moves it toward the pin.
+    # The chain's end reaches the port through a gate that holds it low
+    # while scan_en is low, so that the port stays known in the functional
+    # mode (the RTL ties it low, and no scan flop has a reset), and then
+    # through a port buffer. Both start beside the last flop; incremental
+    # placement then moves them toward the pin.
+    lassign [$previous_inst getLocation] bx by
+    lassign $layout(port_gate) gate_cell gate_in gate_enable gate_out
+    set gate [odb::dbInst_create $block [$db findMaster $gate_cell] "$scan(out)_gate_$chain"]
+    $gate setLocation $bx $by
+    $gate setPlacementStatus PLACED
+    [$gate findITerm $gate_in] connect $net
+    [$gate findITerm $gate_enable] connect $scan_enable
+    set net [odb::dbNet_create $block "$scan(out)_gated_$chain"]
+    [$gate findITerm $gate_out] connect $net
     lassign $layout(port_buffer) buffer_cell buffer_in buffer_out
     set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "$scan(out)_buffer_$chain"]
-    lassign [$previous_inst getLocation] bx by
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     [$buffer findITerm $buffer_in] connect $net

@@ -111,7 +111,9 @@ set layout(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQNx3* *_S
 # (run grt-3), and 1,846 of those crowd the PF register file, where the
 # detailed router left most of its markers (run route-4).
 set layout(hold_cells) {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
-# Each scan output gets a port buffer after stitching.
+# Each scan output gets a gate that holds it low while scan_en is low, and
+# a port buffer, after stitching: cell, chain input, enable input, output.
+set layout(port_gate) {AND2x2_ASAP7_75t_R A B Y}
 set layout(port_buffer) {BUFx2_ASAP7_75t_R A Y}
 
 # clock tree
