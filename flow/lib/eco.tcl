@@ -26,6 +26,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+set masters [cell_masters]
 
 # repair
 # Fill comes out so that the new and resized cells find room. The final
@@ -34,23 +35,10 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_hold $eco(hold_margin) $eco(hold_buffer_percent)
-join_regions
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalised, so that only those move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalise_changed $masters
 global_connect
 
 # wires of the touched nets

@@ -28,16 +28,18 @@ report_stage 5_1_grt_pre_repair
 # Repair works inside an incremental route, so that only the nets it and
 # the legaliser touch are routed again.
 set start [clock seconds]
+set masters [cell_masters]
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns $route(repair_tns)
 repair_hold $route(hold_margin) $cts(hold_buffer_percent)
-join_regions
-detailed_placement
+puts "global-route repair: [legalise_changed $masters] unchanged cells locked during legalisation"
 global_connect
-# The incremental route can stop on a wrapped edge usage (GRT-0229, usage
-# 65535, seen after repair on this block): the whole design is then routed
-# again from scratch on the repaired placement.
+# The incremental route stopped on a wrapped edge usage (GRT-0229, usage
+# 65535) when every cell was free during legalisation (run grt-4); with the
+# unchanged cells locked it ended cleanly (a probe on the cts-4 database,
+# runs/routing.rst). Should it stop again, the whole design is routed again
+# from scratch on the repaired placement.
 set report $build/reports/5_1_grt_congestion.rpt
 if {[catch {tee -variable messages [list global_route -end_incremental -verbose \
         -congestion_report_file $report]} error]} {
