@@ -266,9 +266,17 @@ In the RTL and the synthesised netlist ``scan_out`` is tied low; after scan
 insertion each port is driven by the last flop of its chain, and no scan
 flop has a reset, so the port is unknown in the functional mode until the
 chain is shifted. The test bench lists ``scan_out`` among the outputs that
-must be known after reset, and the check stays as it is; the design change
-is to gate each ``scan_out`` with ``test_mode`` at scan insertion, which has
-not been made (pending row ``reset_x_netlist``).
+must be known after reset, and the check stays as it is. Scan insertion now
+puts an AND2 with ``scan_en`` between each chain's end and its port buffer
+(commit 1d356e5), so the port is 0 in the functional mode, as in the RTL. A
+scan netlist made with that stage from the globally placed database of run
+place-8 passes both simulations::
+
+    reset_x: pass on the netlist /var/cache/simeulue_cse/scan_test/3_scan.v, no control output unknown in 3198 cycles, 3 completions
+    scan_shift: pass on /var/cache/simeulue_cse/scan_test/3_scan.v, 8 chains of 2020 to 2021 flops
+
+No final netlist has been built with the gate yet, so the pending row
+``reset_x_netlist`` stays.
 
 Names after the synthesis change
 --------------------------------

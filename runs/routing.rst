@@ -223,6 +223,12 @@ at the legalisation (join_regions and detailed_placement, which moves most
 of the 65,000 cells a little). The stage now routes the whole design again
 when the incremental route stops (commit ae2e8b8). That whole route takes
 the slack from +0.1 ps, as repair left it on its incremental routes, to
--83.2 ps: repair was judged on routes that were then replaced. The next
-change is to legalise with the unchanged cells locked, as the ECO round
-does, so that the incremental route stays usable; it has not been tried.
+-83.2 ps: repair was judged on routes that were then replaced.
+
+A second probe on the cts-4 database ran the stage's repair as committed
+and then legalised with the 76,860 cells that repair had left unchanged
+locked, as the ECO round does, so that only the new and resized cells
+moved (total displacement 401 um, at most 22.7 um). The incremental route
+then ended cleanly, with no overflow, and the slack at global route was
+-14.6 ps setup (TNS -37 ps) and -4.9 ps hold. Both stages now legalise
+that way (commit ed497ad); the whole route stays as a fallback.

@@ -90,17 +90,21 @@ The design is not signed off. What is closed and what is open:
   hold in the shift mode too (test_mode and scan_en held at 1), and stands
   at -83.2 ps setup and -17.5 ps hold at global route (run grt-4): its
   incremental global route stopped after repair with GRT-0229 (a wrapped
-  edge usage) when legalisation ran inside it, and the whole route that
-  replaced it undid the repair's gains. Legalising with the unchanged cells
-  locked is the next change (runs/routing.rst).
+  edge usage) when legalisation moved every cell inside it, and the whole
+  route that replaced it undid the repair's gains. Legalisation now locks
+  the cells that repair left unchanged (commit ed497ad); in a probe on the
+  cts-4 database that gave -14.6 ps setup and -4.9 ps hold at global route
+  (runs/routing.rst).
 * Open, `clocks`: 14 clock pins over the 60 ps slew limit at TT (run
   signoff-2); `electrical`: 11 data pins over the 320 ps slew limit at SS
   and five `scan_out` ports without a port buffer (every `scan_out` now gets
   one at scan insertion, not yet judged); `sdc`: the scan ports' functional
   budgets, now named in the configuration (commit d607bfe), not yet judged.
-* Open, `reset_x_netlist`: on the final netlist `scan_out` is unknown after
-  reset, since each chain ends on an unreset scan flop; the change is to
-  gate `scan_out` with `test_mode` at scan insertion (runs/own-checks.rst).
+* Open, `reset_x_netlist`: on the final netlist of run final-1 `scan_out`
+  is unknown after reset, since each chain ended on an unreset scan flop.
+  Scan insertion now holds each `scan_out` low while `scan_en` is low
+  (commit 1d356e5); the check passes on a scan netlist made that way, and
+  no final netlist has been built with it yet (runs/own-checks.rst).
 * The ECO round on the routed database (`flow/lib/eco.tcl`) is off
   (`eco(enabled)` is 0) and has never run; it legalises inside an
   incremental global route, the step that met GRT-0229.
