@@ -232,3 +232,20 @@ moved (total displacement 401 um, at most 22.7 um). The incremental route
 then ended cleanly, with no overflow, and the slack at global route was
 -14.6 ps setup (TNS -37 ps) and -4.9 ps hold. Both stages now legalise
 that way (commit ed497ad); the whole route stays as a fallback.
+
+Global route with locked legalisation, run grt-5
+------------------------------------------------
+
+Run grt-5 is ``make grt`` on commit ed497ad, from run place-8's globally
+placed database: scan insertion with the gated scan outputs (run place-9),
+the clock tree (run cts-5, hold +5.3 ps at FF after its repair, 6,634 hold
+endpoints found and mended) and global route, whose repair now legalises
+with the 76,884 unchanged cells locked. The incremental route ended without
+the fallback and without overflow (1.53 m of global wire, 16.95% of the
+routing resource used). Slack went from -90.6 ps setup (TNS -1.35 ns) and
+-8.9 ps hold before repair to -3.2 ps setup (TNS -3.6 ps) and -3.2 ps hold
+after it, in 457 s of repair, with 77,190 cells (6,397 HB4xp67 and 2 BUFx2
+of them hold cells). The busiest 10 um squares are the PF register file's
+clock gates (81.6%) and a channel of the south tier's bank logic (73% to
+81%), as in grt-4. This is the database that the detailed router is to
+take next; it has not been routed in detail.

@@ -12,7 +12,10 @@ commits named, while the hub was being pipelined; place-6 is ``make place`` on
 commit 988731e. Runs place-7, cts-3 and grt-2 are ``make`` of each stage on the commit
 named, and the others were made on working copies between those commits. Runs synth-2 to
 grt-4 are ``make grt`` from an empty build on a working copy whose flow
-files equal those of the last commit named in each row. The records are in placement-timing.rst, clock-tree.rst and
+files equal those of the last commit named in each row. Runs place-9 to
+grt-5 are ``make grt`` on commit ed497ad in a build that held run
+place-8's stages up to global placement, whose inputs that commit leaves
+unchanged. The records are in placement-timing.rst, clock-tree.rst and
 routing.rst.
 
 .. list-table::
@@ -258,3 +261,33 @@ routing.rst.
      - 
      - 77,259
      - 12,468
+   * - place-9
+     - place-8's global placement, scan outputs held low while scan_en is low (commit 1d356e5)
+     - detailed placement
+     - 0.0
+     - 0
+     - -8.4
+     - 
+     - 
+     - 66,178
+     - 11,032
+   * - cts-5
+     - place-9 database, same commits
+     - clock tree
+     - 0.0
+     - 0
+     - +5.3
+     - 
+     - 
+     - 76,973
+     - 12,435
+   * - grt-5
+     - cts-5 database, legalisation with the unchanged cells locked (commit ed497ad)
+     - global route
+     - -3.2
+     - -0.004
+     - -3.2
+     - 0
+     - 
+     - 77,190
+     - 12,461

@@ -249,3 +249,30 @@ The verdict and failing items as printed (lines cut at 160 characters; the
             fail hold/shift/TT: -0.053885 ns (at least 0), apb.reply_rdata[5]_reg/QN to apb_prdata[5]_reg/D; 45 of 34107 endpoints miss, by 1.04 ns in all [open: no ...
             fail hold/shift/FF: -0.048593 ns (at least 0), apb.reply_rdata[5]_reg/QN to apb_prdata[5]_reg/D; 93 of 34107 endpoints miss, by 1.176 ns in all [open: n ...
     PASS  corners      11 of 11 items passed, 4907 s
+
+Check rtl on the current flow's database
+----------------------------------------
+
+With synthesis keeping the RTL's encodings and names (commit 7756f37),
+``signoff run --only rtl,equiv,structure,crossings -j 4`` was run on the
+database of run grt-5 through a scratch copy of the configuration whose
+``[files]`` name that build's ``1_synth.v`` and ``5_1_grt.odb`` (detailed
+routing changes no cell). structure, crossings and equiv passed; rtl was
+left with 32 of 16,410 registers and 59 of 1,404 macro inputs in doubt, all
+behind eight RTL registers without a partner:
+``g_channel[c].bank_op_a_ret`` and ``g_channel[c].bank_op_b_rmw``. The issue
+unit drives those two station inputs with a constant 1
+(``rtl/cse_issue.sv``), so the station's registers of them hold 1 from the
+first clock on, and synthesis replaced them by the constant. With the two
+names under ``[[retimed]]`` in the configuration (the commit of this record),
+a second ``--only rtl`` run on the same database passed every item (7 of 8;
+the eighth failed only on the then stale pending row)::
+
+    FAIL  rtl          7 of 8 items passed, 486 s
+            fail pending/*: nothing fails under the pending row simeulue_cse:rtl: remove the row
+            note: behind [[retimed]], and never changed in the random cycles: g_channel[0].g_bank[1].bank.input_ret, ... and 23 more
+            note: not a full proof: 829 of 50713 compare points rest on 20000 random cycles (g_channel[3].g_bank[3].bank.memory.ram/wd_in[33], ... and 826 more)
+
+The pending row ``simeulue_cse:rtl`` is removed with this record: the check
+passes on the current flow's netlist, though no whole sign-off run has yet
+been made on a database of that flow.

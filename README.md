@@ -24,18 +24,19 @@ Two sets of figures stand here, each naming its run (runs/runs.rst). The
 sign-off figures come from run signoff-2, the whole sign-off run on the
 database of run final-1 (build of commit 8ac904b: RTL of commit 988731e,
 the router's first pass only). The layout figures of the current flow come
-from runs synth-2 to grt-4, ``make grt`` from an empty build on commits
-1546970 to ae2e8b8 (side-effect counters reset, synthesis with the RTL's
-names, PF register file spread, delay cells for hold). Timing rests on the
+from runs synth-2 to grt-5 (`make grt` on commits 1546970 to ed497ad:
+side-effect counters reset, synthesis with the RTL's names, PF register
+file spread, delay cells for hold, gated scan outputs, legalisation with
+the unchanged cells locked). Timing rests on the
 SRAMs' typical-only Liberty, so it is an estimate on the paths to and from
 the macros.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -83.2 ps (TNS -1.21 ns) at global route (run grt-4) | open |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow -17.5 ps at global route (run grt-4), with 6,462 hold cells, mostly HB4xp67 delay cells | open |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -3.2 ps (TNS -3.6 ps) at global route (run grt-5) | open |
+| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow -3.2 ps at global route (run grt-5), with 6,399 hold cells, all but two HB4xp67 delay cells | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-4); the router's first pass on the final-1 placement leaves 31,082 markers (run route-4), and the current flow's route has not finished (runs/routing.rst) | open |
+| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-5); the router's first pass on the final-1 placement leaves 31,082 markers (run route-4), and the current flow's route has not finished (runs/routing.rst) | open |
 | latency | at most 12 cycles, every bank | 11 cycles (bench `latency`, run signoff-2 goals); the bench passes on the synthesised and the final netlist (run signoff-2, gatesim) | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
 | per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
@@ -43,12 +44,12 @@ the macros.
 | outline | twice as high as wide | die 257.3 x 514.6 um | met |
 | starting utilisation | 53% | 53.0% at the floorplan (run synth-2) | met |
 | pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | met |
-| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,020 or 2,021 flops in each chain, 2 lockup latches (run place-8); every bit of all eight chains shifts through on the final netlist of run final-1 (run signoff-2) | met |
+| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,020 or 2,021 flops in each chain, 2 lockup latches, each scan_out gated by scan_en and buffered (run place-9); every bit of all eight chains shifts through on the final netlist of run final-1 (run signoff-2) | met |
 | static IR drop | 3% per rail | 2.09% (VSS) and 2.08% (VDD), 14.6 mV (run signoff-2) | met |
 | power | estimate | 110.1 mW at TT on the workload, 100.5 mW of it in the SRAM models (run signoff-2) | reported |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | met |
 | coverage | 90% of RTL lines and branches | 100% of 1,168 lines and 99.8% of 498 branches on the RTL of commit 1546970 (`signoff run --only lock,design,bench,mutants,coverage`, all pass) | met, in CI |
-| size | about 50,000 cells placed (estimate) | 61,894 at synthesis, 66,171 placed with scan, 77,259 after the clock tree and repair (run grt-4) | estimate corrected in doc/plan.rst |
+| size | about 50,000 cells placed (estimate) | 61,894 at synthesis, 66,178 placed with scan, 77,190 after the clock tree and repair (run grt-5) | estimate corrected in doc/plan.rst |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL (run signoff-2, runs/signoff.rst): 15 checks pass; rtl, routing, drc, lvs, slack, clocks, electrical and sdc open; macros, ir, constrained, exceptions, goals and record failed only on stale pending rows, which are removed | open |
 
 ## Status
@@ -81,20 +82,24 @@ The design is not signed off. What is closed and what is open:
   grt-4). Its route runs to the router's last pass at 8 threads and had
   not finished when this was written (runs/routing.rst). `routing`, `drc`
   and `lvs` stay open until then.
-* Open, `rtl`: on the final-1 netlist 2,165 registers pair wrongly (one-hot
-  re-encoding and alias names); an own proof with the right pairing found
-  no difference. Synthesis now keeps the RTL's encodings and names (commit
-  7756f37); the check has not yet judged a netlist built that way.
+* `rtl`: open in run signoff-2, where 2,165 registers of the final-1
+  netlist paired wrongly (one-hot re-encoding and alias names). Synthesis
+  now keeps the RTL's encodings and names (commit 7756f37), and with the
+  two constant station registers that synthesis removes listed under
+  `[[retimed]]`, `signoff run --only rtl` passes on the database of run
+  grt-5 (runs/signoff.rst); its pending row is removed.
 * Open, timing: setup -87.7 ps and hold -13.6 ps (func) and -62.9 ps
   (shift) on the first-pass route (run signoff-2). The current flow repairs
   hold in the shift mode too (test_mode and scan_en held at 1), and stands
-  at -83.2 ps setup and -17.5 ps hold at global route (run grt-4): its
+  at -83.2 ps setup and -17.5 ps hold at global route in run grt-4: its
   incremental global route stopped after repair with GRT-0229 (a wrapped
   edge usage) when legalisation moved every cell inside it, and the whole
   route that replaced it undid the repair's gains. Legalisation now locks
   the cells that repair left unchanged (commit ed497ad); in a probe on the
-  cts-4 database that gave -14.6 ps setup and -4.9 ps hold at global route
-  (runs/routing.rst).
+  cts-4 database that gave -14.6 ps setup and -4.9 ps hold at global route,
+  and `make grt` on that commit (run grt-5) -3.2 ps setup (TNS -3.6 ps)
+  and -3.2 ps hold, with no overflow (runs/routing.rst). No route of the
+  current flow has been run in detail.
 * Open, `clocks`: 14 clock pins over the 60 ps slew limit at TT (run
   signoff-2); `electrical`: 11 data pins over the 320 ps slew limit at SS
   and five `scan_out` ports without a port buffer (every `scan_out` now gets
