@@ -249,3 +249,33 @@ of them hold cells). The busiest 10 um squares are the PF register file's
 clock gates (81.6%) and a channel of the south tier's bank logic (73% to
 81%), as in grt-4. This is the database that the detailed router is to
 take next; it has not been routed in detail.
+
+Detailed route of the grt-4 database, run route-5
+-------------------------------------------------
+
+Run route-5 is ``make route`` on commit ae2e8b8 (the router to its last
+pass, 8 threads) from the grt-4 database. A first start at 14 threads was
+stopped by the kernel for memory a fifth of the way through the first pass
+(23 GB beside a sign-off run holding 20 GB), which is why the router now
+runs at 8. The first pass took 1 h 57 min and left 27,937 markers (peak
+29.3 GB)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    360      0   1544      0     84      0     76      0
+    EOL                  0      0    818      0    187      0    269      0     94      0     25      0      7
+    Metal Spacing       93      0    519      0   1678      0    947      0   1255      0    120      0     74
+    Recheck              9      0   3405      0   2214      0   1079      0    423      0    114      0     21
+    Short                0      1   1496     60    657     52    583    162   1265     16    182     17     82
+    eolKeepOut           0      0   5226      0    611      0   1371      0    627      0     93      0     21
+
+Against route-4 on the packed placement (31,082 markers: end-of-line
+keep-out 8,951, recheck 8,615, spacing 5,284, shorts 4,583, cut spacing
+1,728, end-of-line 1,679), spreading the PF register file took only a tenth
+off the first pass's markers, and the kinds and layers are much the same.
+So the first pass's markers are not mostly a matter of cell density; what
+decides the route is how fast the later passes clear them, which this run
+had not shown when it was stopped in its second pass to land this record
+(no database was written). The pass gives no marker report of its own, so
+the markers were not placed on the layout. The next route starts from the
+grt-5 database (setup -3.2 ps at global route), and should run alone on
+the machine, at 14 threads if its memory allows.

@@ -291,3 +291,13 @@ routing.rst.
      - 
      - 77,190
      - 12,461
+   * - route-5
+     - grt-4 database, router to its last pass at 8 threads (commit ae2e8b8); stopped in its second pass, no database
+     - detailed route, first pass
+     - 
+     - 
+     - 
+     - 
+     - 27,937 after the first pass (117 min)
+     - 77,259
+     - 

@@ -36,7 +36,7 @@ the macros.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -3.2 ps (TNS -3.6 ps) at global route (run grt-5) | open |
 | hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow -3.2 ps at global route (run grt-5), with 6,399 hold cells, all but two HB4xp67 delay cells | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-5); the router's first pass on the final-1 placement leaves 31,082 markers (run route-4), and the current flow's route has not finished (runs/routing.rst) | open |
+| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-5); the router's first pass leaves 31,082 markers on the final-1 placement (run route-4) and 27,937 on the spread one (run route-5, stopped in its second pass); no route has run to its end (runs/routing.rst) | open |
 | latency | at most 12 cycles, every bank | 11 cycles (bench `latency`, run signoff-2 goals); the bench passes on the synthesised and the final netlist (run signoff-2, gatesim) | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
 | per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
@@ -79,9 +79,13 @@ The design is not signed off. What is closed and what is open:
   0.45; 44.7% at most after placement, and no PF flop square among the ten
   busiest after the clock tree), uses delay cells for hold (a third fewer
   hold cells) and drops the clock tree's dummy loads (runs place-8 to
-  grt-4). Its route runs to the router's last pass at 8 threads and had
-  not finished when this was written (runs/routing.rst). `routing`, `drc`
-  and `lvs` stay open until then.
+  grt-4). On the grt-4 database the router's first pass still left 27,937
+  markers of the same kinds, in 1 h 57 min at 8 threads (run route-5, which
+  was stopped in its second pass to land this record and wrote no
+  database), so the first pass's markers are not mostly a matter of
+  density; how fast the later passes clear them is not yet known
+  (runs/routing.rst). The next route starts from the grt-5 database.
+  `routing`, `drc` and `lvs` stay open.
 * `rtl`: open in run signoff-2, where 2,165 registers of the final-1
   netlist paired wrongly (one-hot re-encoding and alias names). Synthesis
   now keeps the RTL's encodings and names (commit 7756f37), and with the
