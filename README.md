@@ -115,8 +115,8 @@ The design is not signed off. What is closed and what is open:
   (commit 1d356e5); the check passes on a scan netlist made that way, and
   no final netlist has been built with it yet (runs/own-checks.rst).
 * The ECO round on the routed database (`flow/lib/eco.tcl`) is off
-  (`eco(enabled)` is 0) and has never run; it legalises inside an
-  incremental global route, the step that met GRT-0229.
+  (`eco(enabled)` is 0) and has never run; it waits for a route run to the
+  router's last pass.
 * Surviving mutants, each written down in runs/mutants.rst: in the control
   draw the PF select of an APB template read and a write-buffer pop when the
   buffer is empty, both of which change nothing at the ports.
