@@ -3,9 +3,10 @@
 DESIGN      ?= simeulue_cse
 BUILD       ?= build/$(DESIGN)
 THREADS     ?= 8
-# The detailed router runs at 8 threads: at 14 it took 23 GB a fifth of the
-# way through its first pass and was stopped for memory beside a sign-off run.
-ROUTE_THREADS ?= 8
+# The detailed router runs at 12 threads, alone on the machine: at 14 it took
+# 23 GB a fifth of the way through its first pass and was stopped for memory
+# beside a sign-off run (runs/routing.rst, run route-5).
+ROUTE_THREADS ?= 12
 FLOW_HOME   ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 FLOW_DESIGN ?= flow/$(DESIGN)

@@ -103,7 +103,9 @@ EOF
 
 spare_count_design() {
     mkdir -p "$1" &&
-        patch -s -o "$1/cse_completion.sv" rtl/cse_completion.sv tests/cases/reset_x_spare_count.patch &&
+        # patch 2.8 will not write its output through a symbolic link (a
+        # build folder linked elsewhere), so the patched file comes by stdout.
+        patch -s -o - rtl/cse_completion.sv tests/cases/reset_x_spare_count.patch > "$1/cse_completion.sv" &&
         design_with rtl/cse_completion.sv "$1/cse_completion.sv" "$1/design.json"
 }
 
