@@ -178,6 +178,44 @@ file to Icarus. It now stops on both, and takes the list from
 ``RESET_X_DESIGN`` (``design.json`` by default), so that the self-test can
 hand it a copy of the RTL with one file replaced.
 
+Run selftest-2
+--------------
+
+Run selftest-2 is ``make check-selftest`` (``FLOW_THREADS=2``) on commit
+a3f9f8c, on a build made from empty by ``make grt`` on commit fe40aba, whose
+stages through global route equal those of the commit tested: its
+``3_place_gp.odb``, ``3_place.odb``, ``3_scan.v`` and ``scan_chains.txt``,
+with the register names of the current synthesis (commit 7756f37). All 18
+cases behaved as expected, the case with seven chains among them. The first
+try on the same inputs held 17 of 18: GNU patch 2.8 would not write the
+patched completion RTL into the build folder, which was a symbolic link to a
+cache folder ("Too many levels of symbolic links"), so the defect input of
+``reset_x_spare_count`` could not be made, and the case was counted as not
+held. The script now takes the patched file from patch's standard output.
+The table, as the script wrote it::
+
+    case                             input                                        expected outcome    held   seconds
+    floorplan_good                   3_place_gp.odb                               pass     pass       yes         2
+    floorplan_pin_moved              cpl_valid moved to the west edge             fail     fail (1)   yes         2
+    floorplan_unplaced_pins          scan and test pins without shapes            fail     fail (1)   yes         2
+    floorplan_seven_chains           setup with seven scan chains                 fail     fail (1)   yes         3
+    floorplan_missing                no database                                  fail     fail (1)   yes         1
+    slvt_good                        3_place.odb                                  pass     pass       yes         1
+    slvt_third_swapped               a third of the cells swapped to SLVT         fail     fail (1)   yes         2
+    slvt_unmapped_cell               tests/cases/slvt_unmapped.v                  fail     fail (1)   yes         0
+    slvt_missing                     no database                                  fail     fail (1)   yes         1
+    bank_paths_good                  3_place.odb                                  pass     pass       yes        43
+    bank_paths_slow_bank             64 buffers in front of a bank 5 input        fail     fail (1)   yes        48
+    bank_paths_missing               no database                                  fail     fail (1)   yes         0
+    reset_x_good                     RTL of design.json                           pass     pass       yes         7
+    reset_x_spare_count              spare_count reset removed                    fail     fail (1)   yes         7
+    reset_x_missing                  no completion RTL file                       fail     fail (1)   yes         1
+    scan_shift_good                  3_scan.v                                     pass     pass       yes      1307
+    scan_shift_broken                chain 3 opened (--break)                     fail     fail (1)   yes      1222
+    scan_shift_missing               no netlist                                   fail     fail (1)   yes         0
+
+    selftest: 18 of 18 cases as expected
+
 What failed or went unchecked
 -----------------------------
 
