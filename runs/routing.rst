@@ -279,3 +279,91 @@ had not shown when it was stopped in its second pass to land this record
 the markers were not placed on the layout. The next route starts from the
 grt-5 database (setup -3.2 ps at global route), and should run alone on
 the machine, at 14 threads if its memory allows.
+
+Global route from an empty build, run grt-6
+-------------------------------------------
+
+Run grt-6 is ``make grt`` from an empty build on commit fe40aba, whose flow
+files through global route equal commit ed497ad's: synthesis, floorplan,
+global placement, scan insertion, detailed placement, the clock tree and
+global route took 31 minutes. Every stage gave the figures of runs synth-2,
+place-8, place-9, cts-5 and grt-5 again (at global route: setup -3.2 ps,
+TNS -3.6 ps, hold -3.2 ps, 77,190 cells, no overflow), so the flow repeats
+exactly at its pinned thread count.
+
+Its densest 10 um squares (``scripts/cell_density.py``)::
+
+        bin (um)   area   seq  hold clock  logic
+          90,240  81.6%   118    50   143    149
+         150,150  80.9%   186    41    25     46
+         150,160  78.5%   175    40    36     52
+         160,160  73.5%   142    58    51     86
+          90,210  67.1%    71    40    93    166
+         160,150  66.9%   142    50    27     60
+          90,260  64.3%    67    50    69    158
+
+The squares at x 90 um lie in channel 1 where it crosses the hub band
+between the two template macro pairs, and hold the PF register file's
+clock gates with their gate-root buffers and balance delay cells; those at
+x 150 to 170 um, y 150 to 170 um are bank logic held in the south tier's
+channel 2 region.
+
+Detailed route of the grt-6 database, run route-6
+-------------------------------------------------
+
+Run route-6 is ``make route`` on commit a3f9f8c (the router to its last
+pass, ``ROUTE_THREADS`` 12, alone on the machine but for a two-thread
+self-test run and a three-thread probe) from the grt-6 database. The
+router's passes, from its own log::
+
+    pass   markers   time      peak memory
+    0      27,322    42:53     32.1 GB
+    1       3,602    58:58     36.0 GB
+    2       2,050    38:06     36.0 GB
+    3          91    24:40     36.0 GB
+
+The first pass left the same kinds and about as many markers as in runs
+route-4 and route-5, and the next three passes cleared all but 91 of them.
+At 12 threads the first pass took 43 minutes, against 1 h 57 min at 8
+threads on the grt-4 database (run route-5). After pass 3, 74 of the 91
+markers lay in the squares at x 90 um, y 210 to 270 um
+(``scripts/route_markers.py`` on ``reports/5_2_route_drc.rpt-3.rpt``)::
+
+    by kind: Metal Spacing 60, Lef58EolKeepOut 12, Lef58CutSpacingTable 8, Short 7, Lef58SpacingEndOfLine 3, Recheck 1
+    by layer: M2 10, M3 37, M4 15, M5 8, M6 3, M7 10, V3 1, V4 4, V5 1, V6 2
+        90.0   240.0  40
+        90.0   210.0  21
+        90.0   260.0  9
+       100.0   210.0  6
+
+so the densest square of the clock gates (81.6%) holds what is left.
+Pass 4 reached half its work in 6 minutes and then ran on one thread for
+the rest, one region's worker alone.
+
+Two probes on the densest squares
+---------------------------------
+
+Both probes ran beside run route-6 on copies of the flow files in a scratch
+folder, from the scan database of run grt-6; neither change is committed.
+
+* Padding of one site on each side of every cell in each legalisation
+  (detailed placement, the tree, and the legalisation inside global route):
+  the densest squares stayed where they were (78.6% at x 90 um, y 240 um;
+  80.0% at x 150 um, y 150 um), and the incremental global route after
+  repair stopped (GRT-0116), so the stage routed the whole design again and
+  ended at -102.2 ps setup and -13.3 ps hold.
+* Each of the 384 clock gates moved to the centre of the registers it gates
+  after detailed placement, then legalised: after the tree the square at
+  x 90 um, y 240 um held the same 118 sequential cells and 142 clock cells
+  (81.3%), since the registers of the PF register file that those gates
+  serve are themselves centred in channel 1 where it crosses the hub. The
+  probe was stopped before global route.
+
+The 10 um square at x 90 um, y 240 um holds 53 clock gates (each driving
+one BUFx12 gate-root buffer, 64 BUFx12 in all), 60 scan flops, 51 delay
+cells of hold repair (HB4xp67, RVT) and 80 of branch balancing (HB1 to HB4,
+LVT), and the PF register file's read multiplexers (60 OAI21, 32 OA22) (an OpenROAD query of the grt-6 database, not a committed
+script). Neither probe moves that logic out of the 20 um channel between
+the template macro pairs; that needs a floorplan change, such as room for
+the PF register file in the emptier parts of the hub band, which has not
+been tried.

@@ -15,7 +15,8 @@ grt-4 are ``make grt`` from an empty build on a working copy whose flow
 files equal those of the last commit named in each row. Runs place-9 to
 grt-5 are ``make grt`` on commit ed497ad in a build that held run
 place-8's stages up to global placement, whose inputs that commit leaves
-unchanged. The records are in placement-timing.rst, clock-tree.rst and
+unchanged. Run grt-6 is ``make grt`` from an empty build on commit fe40aba,
+and route-6 ``make route`` on commit a3f9f8c from its database. The records are in placement-timing.rst, clock-tree.rst and
 routing.rst.
 
 .. list-table::
@@ -300,4 +301,24 @@ routing.rst.
      - 
      - 27,937 after the first pass (117 min)
      - 77,259
+     - 
+   * - grt-6
+     - ``make grt`` from an empty build (commit fe40aba); every stage gave runs synth-2 to grt-5 again
+     - global route
+     - -3.2
+     - -0.004
+     - -3.2
+     - 0
+     - 
+     - 77,190
+     - 12,461
+   * - route-6
+     - grt-6 database, router to its last pass at 12 threads (commit a3f9f8c); stopped in pass 4, no database
+     - detailed route, passes 0 to 3
+     - 
+     - 
+     - 
+     - 
+     - 27,322, 3,602, 2,050 and 91 after passes 0 to 3 (43, 59, 38 and 25 min)
+     - 77,190
      - 

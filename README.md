@@ -27,7 +27,9 @@ the router's first pass only). The layout figures of the current flow come
 from runs synth-2 to grt-5 (`make grt` on commits 1546970 to ed497ad:
 side-effect counters reset, synthesis with the RTL's names, PF register
 file spread, delay cells for hold, gated scan outputs, legalisation with
-the unchanged cells locked). Timing rests on the
+the unchanged cells locked), which run grt-6 (`make grt` from an empty
+build on commit fe40aba) gave again exactly, and from run route-6 (`make
+route` on commit a3f9f8c). Timing rests on the
 SRAMs' typical-only Liberty, so it is an estimate on the paths to and from
 the macros.
 
@@ -36,7 +38,7 @@ the macros.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -3.2 ps (TNS -3.6 ps) at global route (run grt-5) | open |
 | hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow -3.2 ps at global route (run grt-5), with 6,399 hold cells, all but two HB4xp67 delay cells | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow (run grt-5); the router's first pass leaves 31,082 markers on the final-1 placement (run route-4) and 27,937 on the spread one (run route-5, stopped in its second pass); no route has run to its end (runs/routing.rst) | open |
+| routing | no overflow, M1 to M7 for signals | no global-route overflow (runs grt-5 and grt-6); on the current flow the router's passes 0 to 3 left 27,322, 3,602, 2,050 and 91 markers (run route-6), 74 of the 91 in the PF register file's clock-gate squares at the hub; its pass 4 had not ended when the run was stopped, so no route has run to its end (runs/routing.rst) | open |
 | latency | at most 12 cycles, every bank | 11 cycles (bench `latency`, run signoff-2 goals); the bench passes on the synthesised and the final netlist (run signoff-2, gatesim) | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
 | per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
@@ -73,19 +75,23 @@ The design is not signed off. What is closed and what is open:
   simulation of the synthesised netlist, which now passes (run synth-2).
   Bench, coverage and mutants pass on the changed RTL.
 * Open, detailed routing: on the final-1 placement the router's first pass
-  took 90 minutes at 14 threads and left 31,082 markers, most in the PF
-  register file, where cells stood at up to 94% of the area in 10 um
-  squares. The current flow spreads the register file (placement density
-  0.45; 44.7% at most after placement, and no PF flop square among the ten
-  busiest after the clock tree), uses delay cells for hold (a third fewer
-  hold cells) and drops the clock tree's dummy loads (runs place-8 to
-  grt-4). On the grt-4 database the router's first pass still left 27,937
-  markers of the same kinds, in 1 h 57 min at 8 threads (run route-5, which
-  was stopped in its second pass to land this record and wrote no
-  database), so the first pass's markers are not mostly a matter of
-  density; how fast the later passes clear them is not yet known
-  (runs/routing.rst). The next route starts from the grt-5 database.
-  `routing`, `drc` and `lvs` stay open.
+  left 31,082 markers, most in the PF register file. The current flow
+  spreads the register file (placement density 0.45), uses delay cells for
+  hold and drops the clock tree's dummy loads (runs place-8 to grt-5). On
+  its global route, rebuilt from an empty build (run grt-6), the router at
+  12 threads took the markers from 27,322 after its first pass (43 min) to
+  3,602, 2,050 and 91 after passes 1 to 3 (2 h 45 min in all, run
+  route-6). 74 of the 91 lay in three 10 um squares of channel 1 where it
+  crosses the hub (x 90 um, y 210 to 270 um), the densest of the block
+  (81.6% cell area: 53 PF register clock gates with their BUFx12 gate
+  roots, balance and hold delay cells, flops and read multiplexers). Pass 4
+  then ran for over an hour on one region, mostly on one thread, and the
+  run was stopped with it unfinished, so there is still no routed database
+  of the current flow. Two probes, padding every cell in legalisation and
+  moving each clock gate to its registers, left that square as dense as
+  before (runs/routing.rst); moving the PF register file out of the
+  channel is a floorplan change not yet tried. `routing`, `drc` and `lvs`
+  stay open on the judgement of run signoff-2.
 * `rtl`: open in run signoff-2, where 2,165 registers of the final-1
   netlist paired wrongly (one-hot re-encoding and alias names). Synthesis
   now keeps the RTL's encodings and names (commit 7756f37), and with the
@@ -102,8 +108,9 @@ The design is not signed off. What is closed and what is open:
   the cells that repair left unchanged (commit ed497ad); in a probe on the
   cts-4 database that gave -14.6 ps setup and -4.9 ps hold at global route,
   and `make grt` on that commit (run grt-5) -3.2 ps setup (TNS -3.6 ps)
-  and -3.2 ps hold, with no overflow (runs/routing.rst). No route of the
-  current flow has been run in detail.
+  and -3.2 ps hold, with no overflow (runs/routing.rst); run grt-6 gave
+  the same from an empty build. No route of the current flow has run to
+  its end.
 * Open, `clocks`: 14 clock pins over the 60 ps slew limit at TT (run
   signoff-2); `electrical`: 11 data pins over the 320 ps slew limit at SS
   and five `scan_out` ports without a port buffer (every `scan_out` now gets
@@ -116,14 +123,17 @@ The design is not signed off. What is closed and what is open:
   no final netlist has been built with it yet (runs/own-checks.rst).
 * The ECO round on the routed database (`flow/lib/eco.tcl`) is off
   (`eco(enabled)` is 0) and has never run; it waits for a route run to the
-  router's last pass.
+  router's last pass, which run route-6 did not reach.
 * Surviving mutants, each written down in runs/mutants.rst: in the control
   draw the PF select of an APB template read and a write-buffer pop when the
   buffer is empty, both of which change nothing at the ports.
 * `make signoff` has not been run from an empty `build/`: run signoff-2
   came from `make signoff` on a build whose stages were up to date, and
   the current flow has been run from an empty build through global route
-  only.
+  (run grt-6) and into detailed routing (run route-6) only.
+* The project's own checks were run against their bad inputs again on a
+  build from empty (run selftest-2, 18 of 18 cases as expected,
+  runs/own-checks.rst).
 
 ## RTL freeze
 
