@@ -312,8 +312,9 @@ Detailed route of the grt-6 database, run route-6
 -------------------------------------------------
 
 Run route-6 is ``make route`` on commit a3f9f8c (the router to its last
-pass, ``ROUTE_THREADS`` 12, alone on the machine but for a two-thread
-self-test run and a three-thread probe) from the grt-6 database. The
+pass, ``ROUTE_THREADS`` 12) from the grt-6 database. For parts of it the
+machine also ran a two-thread self-test run, the two probes below (three
+and eight threads) and a CI run. The
 router's passes, from its own log::
 
     pass   markers   time      peak memory
@@ -321,6 +322,7 @@ router's passes, from its own log::
     1       3,602    58:58     36.0 GB
     2       2,050    38:06     36.0 GB
     3          91    24:40     36.0 GB
+    4          15  1:36:40     36.0 GB
 
 The first pass left the same kinds and about as many markers as in runs
 route-4 and route-5, and the next three passes cleared all but 91 of them.
@@ -337,8 +339,13 @@ markers lay in the squares at x 90 um, y 210 to 270 um
        100.0   210.0  6
 
 so the densest square of the clock gates (81.6%) holds what is left.
-Pass 4 reached half its work in 6 minutes and then ran on one thread for
-the rest, one region's worker alone.
+Pass 4 reached half its work in 6 minutes and then ran mostly on one
+thread, one region's worker alone (1 h 54 min of processor time in 1 h 37
+min). It left 15 markers, all in the same squares (x 90 to 100 um, y 210 to
+270 um; 9 metal spacing, 3 cut spacing, 3 end-of-line keep-out, on M2 to M5
+and V4). Pass 5 then began on them, and the run was stopped in that pass
+(at 70% of its work with 14 markers after 22 minutes, again mostly on one
+thread), with no database written.
 
 Two probes on the densest squares
 ---------------------------------

@@ -313,12 +313,12 @@ routing.rst.
      - 77,190
      - 12,461
    * - route-6
-     - grt-6 database, router to its last pass at 12 threads (commit a3f9f8c); stopped in pass 4, no database
-     - detailed route, passes 0 to 3
+     - grt-6 database, router to its last pass at 12 threads (commit a3f9f8c); stopped in pass 5, no database
+     - detailed route, passes 0 to 4
      - 
      - 
      - 
      - 
-     - 27,322, 3,602, 2,050 and 91 after passes 0 to 3 (43, 59, 38 and 25 min)
+     - 27,322, 3,602, 2,050, 91 and 15 after passes 0 to 4 (43, 59, 38, 25 and 97 min)
      - 77,190
      - 

@@ -38,7 +38,7 @@ the macros.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -3.2 ps (TNS -3.6 ps) at global route (run grt-5) | open |
 | hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow -3.2 ps at global route (run grt-5), with 6,399 hold cells, all but two HB4xp67 delay cells | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow (runs grt-5 and grt-6); on the current flow the router's passes 0 to 3 left 27,322, 3,602, 2,050 and 91 markers (run route-6), 74 of the 91 in the PF register file's clock-gate squares at the hub; its pass 4 had not ended when the run was stopped, so no route has run to its end (runs/routing.rst) | open |
+| routing | no overflow, M1 to M7 for signals | no global-route overflow (runs grt-5 and grt-6); on the current flow the router's passes 0 to 4 left 27,322, 3,602, 2,050, 91 and 15 markers (run route-6), the last 15 all in the PF register file's clock-gate squares at the hub; its pass 5 had not ended when the run was stopped, so no route has run to its end (runs/routing.rst) | open |
 | latency | at most 12 cycles, every bank | 11 cycles (bench `latency`, run signoff-2 goals); the bench passes on the synthesised and the final netlist (run signoff-2, gatesim) | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
 | per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
@@ -85,11 +85,11 @@ The design is not signed off. What is closed and what is open:
   crosses the hub (x 90 um, y 210 to 270 um), the densest of the block
   (81.6% cell area: 53 PF register clock gates with their BUFx12 gate
   roots, balance and hold delay cells, flops and read multiplexers). Pass 4
-  then ran for over an hour on one region, mostly on one thread, and the
-  run was stopped with it unfinished, so there is still no routed database
-  of the current flow. Two probes, padding every cell in legalisation and
-  moving each clock gate to its registers, left that square as dense as
-  before (runs/routing.rst); moving the PF register file out of the
+  ran for 1 h 37 min, mostly on one thread on that region, and left 15
+  markers, all there; the run was stopped in pass 5, so there is still no
+  routed database of the current flow. Two probes, padding every cell in
+  legalisation and moving each clock gate to its registers, left that
+  square as dense as before (runs/routing.rst); moving the PF register file out of the
   channel is a floorplan change not yet tried. `routing`, `drc` and `lvs`
   stay open on the judgement of run signoff-2.
 * `rtl`: open in run signoff-2, where 2,165 registers of the final-1
