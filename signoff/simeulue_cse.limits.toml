@@ -74,3 +74,18 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 53% starting utilisation, twice as high as wide
+[[goal]]
+figure = "die_width_um"
+min = 257.30
+max = 257.32
+
+[[goal]]
+figure = "die_height_um"
+min = 514.61
+max = 514.63
+
+[[goal]]
+figure = "die_area_um2"
+max = 132420
