@@ -636,3 +636,19 @@ Changes after the freeze
        and ``drain[0]`` from logic that computes q AND NOT q over separate
        cells, which stays unknown from an unknown start
        (runs/own-checks.rst)
+   * - ``cse_apb_regs``: an APB read of a PF register takes the register
+       file's read word into a register of its own and answers one core
+       cycle later (``WAIT_REGISTER_DATA``); the APB read gets one more wait
+       state, and nothing else at the ports changes
+     - report: the worst setup path of sign-off run signoff-2 ran from
+       ``pf_regs.a_select_q`` through the PF register file's read
+       multiplexer across the hub into ``apb_regs.command_rdata``
+       (-87.7 ps at SS in ``func``, runs/signoff.rst)
+   * - ``cse_spine_station``, ``cse_issue``: the station registers
+       ``bank_op_a_ret``, ``bank_op_b_rmw`` and ``bank_op_b_ret`` and the
+       issue unit's constant outputs behind them are removed, and the banks'
+       ``op_a_ret``, ``op_b_rmw`` and ``op_b_ret`` inputs are tied at the top;
+       no behaviour at the ports changes
+     - review: the registers carried no information (their D input was a
+       constant from the issue unit), so synthesis removed them and sign-off
+       had to list them as retimed

@@ -1,8 +1,8 @@
 // Core side of the APB register map. Control, status, bus number, error injection and
 // counters answer in a cycle. Template words go to the template store, PF registers
 // and debug slot reads go through the issue slot, a PF register read takes its value
-// from the register file the cycle after, and a debug read waits for its return word
-// at edge 11. The error-injection ARM bit stays set until a slot write that carries
+// from the register file the cycle after into a register of its own and answers a
+// cycle later, and a debug read waits for its return word at edge 11. The error-injection ARM bit stays set until a slot write that carries
 // the flip has really been written back.
 module cse_apb_regs (
   input  logic             clk,
@@ -99,7 +99,8 @@ module cse_apb_regs (
     WAIT_TEMPLATE,
     WAIT_SLOT,
     WAIT_REGISTER,
-    WAIT_DEBUG
+    WAIT_DEBUG,
+    WAIT_REGISTER_DATA
   } wait_t;
 
   wait_t waiting;
@@ -191,6 +192,9 @@ module cse_apb_regs (
           end
         end
         WAIT_REGISTER: begin
+          waiting <= WAIT_REGISTER_DATA;
+        end
+        WAIT_REGISTER_DATA: begin
           waiting <= WAIT_NONE;
           command_done <= 1'b1;
         end
@@ -204,8 +208,16 @@ module cse_apb_regs (
     end
   end
 
-  // Reply data
+  // Reply data. The PF register file's read word crosses the hub from the read
+  // multiplexer, so it is registered on its own before it joins the reply register.
   logic [38:0] debug_word;
+  logic [31:0] register_rdata;
+
+  always_ff @(posedge clk) begin
+    if (waiting == WAIT_REGISTER) begin
+      register_rdata <= slot_rdata;
+    end
+  end
 
   cse_secded_enc debug_encoder (
     .data     (debug_data),
@@ -219,8 +231,8 @@ module cse_apb_regs (
       command_rdata <= template_rdata;
     end else if (waiting == WAIT_SLOT && slot_taken) begin
       command_rdata <= 32'd0;
-    end else if (waiting == WAIT_REGISTER) begin
-      command_rdata <= slot_rdata;
+    end else if (waiting == WAIT_REGISTER_DATA) begin
+      command_rdata <= register_rdata;
     end else if (waiting == WAIT_DEBUG && debug_done) begin
       command_rdata <= debug_data;
     end

@@ -112,7 +112,6 @@ module cse_issue (
   output logic [3:0]       op_a_bank,
   output logic [10:0]      op_a_addr,
   output logic             op_a_rmw,
-  output logic             op_a_ret,
   output logic [31:0]      op_a_data,
   output logic [31:0]      op_a_we,
   output logic [31:0]      op_a_clr,
@@ -122,8 +121,6 @@ module cse_issue (
   output logic             op_b_valid,
   output logic [3:0]       op_b_bank,
   output logic [10:0]      op_b_addr,
-  output logic             op_b_rmw,
-  output logic             op_b_ret,
   output logic [31:0]      op_b_data,
   output logic [31:0]      op_b_we,
   output logic [31:0]      op_b_clr,
@@ -312,8 +309,6 @@ module cse_issue (
     op_a_inject <= inject_a;
   end
 
-  assign op_a_ret = 1'b1;
-
   // Issue register, bus B. A status-set sets its bits with data all ones.
   logic op_b_clk;
 
@@ -331,8 +326,6 @@ module cse_issue (
     op_b_inject <= inject_b;
   end
 
-  assign op_b_rmw = 1'b1;
-  assign op_b_ret = 1'b0;
   assign op_b_data = 32'hffff_ffff;
   assign op_b_clr = 32'd0;
 

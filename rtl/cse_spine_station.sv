@@ -15,7 +15,6 @@ module cse_spine_station #(
   input  logic [3:0]       op_a_bank,
   input  logic [10:0]      op_a_addr,
   input  logic             op_a_rmw,
-  input  logic             op_a_ret,
   input  logic [31:0]      op_a_data,
   input  logic [31:0]      op_a_we,
   input  logic [31:0]      op_a_clr,
@@ -23,8 +22,6 @@ module cse_spine_station #(
   input  logic             op_b_valid,
   input  logic [3:0]       op_b_bank,
   input  logic [10:0]      op_b_addr,
-  input  logic             op_b_rmw,
-  input  logic             op_b_ret,
   input  logic [31:0]      op_b_data,
   input  logic [31:0]      op_b_we,
   input  logic [31:0]      op_b_clr,
@@ -43,14 +40,11 @@ module cse_spine_station #(
   output logic [3:0]       bank_op_a_valid,
   output logic [10:0]      bank_op_a_addr,
   output logic             bank_op_a_rmw,
-  output logic             bank_op_a_ret,
   output logic             bank_op_a_inject,
   output logic [31:0]      bank_op_a_keep,
   output logic [31:0]      bank_op_a_set,
   output logic [3:0]       bank_op_b_valid,
   output logic [10:0]      bank_op_b_addr,
-  output logic             bank_op_b_rmw,
-  output logic             bank_op_b_ret,
   output logic             bank_op_b_inject,
   output logic [31:0]      bank_op_b_keep,
   output logic [31:0]      bank_op_b_set,
@@ -112,7 +106,6 @@ module cse_spine_station #(
   always_ff @(posedge op_a_clk) begin
     bank_op_a_addr <= op_a_addr;
     bank_op_a_rmw <= op_a_rmw;
-    bank_op_a_ret <= op_a_ret;
     bank_op_a_inject <= op_a_inject;
     bank_op_a_keep <= ~(op_a_we | op_a_clr) | {32{!op_a_rmw}};
     bank_op_a_set <= op_a_data & op_a_we & {32{op_a_rmw}};
@@ -130,11 +123,9 @@ module cse_spine_station #(
 
   always_ff @(posedge op_b_clk) begin
     bank_op_b_addr <= op_b_addr;
-    bank_op_b_rmw <= op_b_rmw;
-    bank_op_b_ret <= op_b_ret;
     bank_op_b_inject <= op_b_inject;
-    bank_op_b_keep <= ~(op_b_we | op_b_clr) | {32{!op_b_rmw}};
-    bank_op_b_set <= op_b_data & op_b_we & {32{op_b_rmw}};
+    bank_op_b_keep <= ~(op_b_we | op_b_clr);
+    bank_op_b_set <= op_b_data & op_b_we;
   end
 
   // The mask is static, so we simply retime it every cycle toward the banks

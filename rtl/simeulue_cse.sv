@@ -475,7 +475,6 @@ module simeulue_cse #(
   logic [3:0]        op_a_bank;
   logic [10:0]       op_a_addr;
   logic              op_a_rmw;
-  logic              op_a_ret;
   logic [31:0]       op_a_data;
   logic [31:0]       op_a_we;
   logic [31:0]       op_a_clr;
@@ -483,8 +482,6 @@ module simeulue_cse #(
   logic              op_b_valid;
   logic [3:0]        op_b_bank;
   logic [10:0]       op_b_addr;
-  logic              op_b_rmw;
-  logic              op_b_ret;
   logic [31:0]       op_b_data;
   logic [31:0]       op_b_we;
   logic [31:0]       op_b_clr;
@@ -588,7 +585,6 @@ module simeulue_cse #(
     .op_a_bank              (op_a_bank),
     .op_a_addr              (op_a_addr),
     .op_a_rmw               (op_a_rmw),
-    .op_a_ret               (op_a_ret),
     .op_a_data              (op_a_data),
     .op_a_we                (op_a_we),
     .op_a_clr               (op_a_clr),
@@ -596,8 +592,6 @@ module simeulue_cse #(
     .op_b_valid             (op_b_valid),
     .op_b_bank              (op_b_bank),
     .op_b_addr              (op_b_addr),
-    .op_b_rmw               (op_b_rmw),
-    .op_b_ret               (op_b_ret),
     .op_b_data              (op_b_data),
     .op_b_we                (op_b_we),
     .op_b_clr               (op_b_clr),
@@ -706,14 +700,11 @@ module simeulue_cse #(
     logic [3:0]       bank_op_a_valid;
     logic [10:0]      bank_op_a_addr;
     logic             bank_op_a_rmw;
-    logic             bank_op_a_ret;
     logic             bank_op_a_inject;
     logic [31:0]      bank_op_a_keep;
     logic [31:0]      bank_op_a_set;
     logic [3:0]       bank_op_b_valid;
     logic [10:0]      bank_op_b_addr;
-    logic             bank_op_b_rmw;
-    logic             bank_op_b_ret;
     logic             bank_op_b_inject;
     logic [31:0]      bank_op_b_keep;
     logic [31:0]      bank_op_b_set;
@@ -740,7 +731,6 @@ module simeulue_cse #(
       .op_a_bank              (op_a_bank),
       .op_a_addr              (op_a_addr),
       .op_a_rmw               (op_a_rmw),
-      .op_a_ret               (op_a_ret),
       .op_a_data              (op_a_data),
       .op_a_we                (op_a_we),
       .op_a_clr               (op_a_clr),
@@ -748,8 +738,6 @@ module simeulue_cse #(
       .op_b_valid             (op_b_valid),
       .op_b_bank              (op_b_bank),
       .op_b_addr              (op_b_addr),
-      .op_b_rmw               (op_b_rmw),
-      .op_b_ret               (op_b_ret),
       .op_b_data              (op_b_data),
       .op_b_we                (op_b_we),
       .op_b_clr               (op_b_clr),
@@ -764,14 +752,11 @@ module simeulue_cse #(
       .bank_op_a_valid        (bank_op_a_valid),
       .bank_op_a_addr         (bank_op_a_addr),
       .bank_op_a_rmw          (bank_op_a_rmw),
-      .bank_op_a_ret          (bank_op_a_ret),
       .bank_op_a_inject       (bank_op_a_inject),
       .bank_op_a_keep         (bank_op_a_keep),
       .bank_op_a_set          (bank_op_a_set),
       .bank_op_b_valid        (bank_op_b_valid),
       .bank_op_b_addr         (bank_op_b_addr),
-      .bank_op_b_rmw          (bank_op_b_rmw),
-      .bank_op_b_ret          (bank_op_b_ret),
       .bank_op_b_inject       (bank_op_b_inject),
       .bank_op_b_keep         (bank_op_b_keep),
       .bank_op_b_set          (bank_op_b_set),
@@ -794,6 +779,9 @@ module simeulue_cse #(
       .ret_ecc_uncorrectable  (station_ecc_uncorrectable[c])
     );
 
+    // Bus A always returns the word it reads and bus B is always a status-set, a
+    // read-modify-write with no return, so those bank inputs are tied here rather
+    // than carried through station registers of constant value.
     for (genvar i = 0; i < 4; i++) begin : g_bank
       cse_bank #(
         .BANK (4 * c + i)
@@ -804,14 +792,14 @@ module simeulue_cse #(
         .op_a_valid        (bank_op_a_valid[i]),
         .op_a_addr         (bank_op_a_addr),
         .op_a_rmw          (bank_op_a_rmw),
-        .op_a_ret          (bank_op_a_ret),
+        .op_a_ret          (1'b1),
         .op_a_inject       (bank_op_a_inject),
         .op_a_keep         (bank_op_a_keep),
         .op_a_set          (bank_op_a_set),
         .op_b_valid        (bank_op_b_valid[i]),
         .op_b_addr         (bank_op_b_addr),
-        .op_b_rmw          (bank_op_b_rmw),
-        .op_b_ret          (bank_op_b_ret),
+        .op_b_rmw          (1'b1),
+        .op_b_ret          (1'b0),
         .op_b_inject       (bank_op_b_inject),
         .op_b_keep         (bank_op_b_keep),
         .op_b_set          (bank_op_b_set),

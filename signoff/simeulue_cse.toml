@@ -61,13 +61,6 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x128"
 
-# Registers that synthesis removes: the issue unit drives op_a_ret and
-# op_b_rmw with a constant 1 (rtl/cse_issue.sv), so each channel's station
-# registers of them hold 1 from the first clock on and become the constant.
-[[retimed]]
-registers = ["g_channel[*].bank_op_a_ret", "g_channel[*].bank_op_b_rmw"]
-reason = "constant registers (their D is a constant 1 from the issue unit), removed by synthesis"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
