@@ -10,6 +10,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETUP = os.environ.get("CHECK_SETUP", os.path.join(ROOT, "flow", "simeulue_cse", "setup.tcl"))
 
 ASPECT = 2.0
+# Outline fixed at RTL freeze (53% utilisation then): die and core in um
+DIE = (257.31, 514.62)
+CORE_WIDTH = 255.15
+OUTLINE_TOLERANCE = 0.005
 UTILISATION = 0.53
 UTILISATION_TOLERANCE = 0.01
 CHANNEL_WIDTH = (15.0, 25.0)
@@ -102,7 +106,11 @@ def check(path):
     report("scan ports", not missing, f"{2 * SCAN_CHAINS - len(missing)} of {2 * SCAN_CHAINS} chain ends on the block"
            + (f", missing {' '.join(missing)}" if missing else ""))
 
-    # utilisation
+    # outline and utilisation
+    report("outline", all(abs(um(size) - target) <= OUTLINE_TOLERANCE for size, target in zip((die.dx(), die.dy()), DIE)),
+           f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, fixed at {DIE[0]:.2f} x {DIE[1]:.2f} um")
+    report("core width setting", abs(float(settings.get("floorplan.core_width", "0")) - CORE_WIDTH) <= OUTLINE_TOLERANCE,
+           f"floorplan(core_width) {settings.get('floorplan.core_width', 'unset')}, fixed at {CORE_WIDTH:.2f} um")
     area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -112,8 +120,6 @@ def check(path):
     utilisation = area / (core.dx() * core.dy())
     report("utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
            f"cells and macros cover {100 * utilisation:.2f}% of the core, target {100 * UTILISATION:.0f}%")
-    report("utilisation setting", float(settings["floorplan.utilisation"]) == UTILISATION,
-           f"floorplan(utilisation) {settings['floorplan.utilisation']}")
 
     # state banks
     banks = {}

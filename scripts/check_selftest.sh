@@ -121,6 +121,9 @@ prepare floorplan_unplaced_pins defect_database unplaced-pins "$floorplan_databa
 sed 's/^set scan(chains) 8$/set scan(chains) 7/' flow/simeulue_cse/setup.tcl > "$work/setup_seven_chains.tcl"
 run_case floorplan_seven_chains "setup with seven scan chains" fail '^FAIL: scan chains setting: scan\(chains\) 7' \
     env CHECK_SETUP="$work/setup_seven_chains.tcl" python3 scripts/check_floorplan.py "$floorplan_database"
+sed 's/^set floorplan(core_width) 255.15$/set floorplan(core_width) 254.88/' flow/simeulue_cse/setup.tcl > "$work/setup_narrow_core.tcl"
+run_case floorplan_narrow_core "setup with a core one row narrower" fail '^FAIL: core width setting: floorplan\(core_width\) 254.88' \
+    env CHECK_SETUP="$work/setup_narrow_core.tcl" python3 scripts/check_floorplan.py "$floorplan_database"
 run_case floorplan_missing "no database" fail '^FAIL: database: no file at' \
     python3 scripts/check_floorplan.py "$missing/3_place_gp.odb"
 
@@ -167,6 +170,12 @@ judge scan_shift_good "$(basename "$scan_netlist")" pass '^scan_shift: pass'
 judge scan_shift_broken "chain 3 opened (--break)" fail '^scan_shift: chain 3, .* bits wrong'
 run_case scan_shift_missing "no netlist" fail '^scan_shift: FAIL, no netlist at' \
     env SCAN_SHIFT_WORK="$work/scan_shift_missing" "${scan_shift[@]}" "$missing/3_scan.v"
+
+# latency table
+run_case latency_bank_missing "latency log without bank 7" fail '^latency_table: FAIL, .*bank 7 missing' \
+    python3 scripts/latency_table.py tests/cases/latency_bank_missing --sources bench
+run_case latency_over_bound "latency log with bank 5 at 13 cycles" fail '^latency_table: FAIL, .*bank 5 worst latency 13 cycles, above 12' \
+    python3 scripts/latency_table.py tests/cases/latency_over_bound --sources bench
 
 # table
 {

@@ -37,3 +37,18 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/route.png views
 
 own-checks:
 	bash scripts/signoff_all.sh --own
+
+# latency table
+# The latency run's worst completion latency for each bank, from a sign-off
+# output folder. LATENCY_SOURCES=bench reads a folder of --only bench.
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+LATENCY_SOURCES ?= bench,final
+LATENCY_TABLE   ?= runs/latency.rst
+LATENCY_RUN     ?=
+LATENCY_COMMIT  ?=
+
+.PHONY: latency-table
+
+latency-table:
+	python3 scripts/latency_table.py $(SIGNOFF_OUT) --sources $(LATENCY_SOURCES) --output $(LATENCY_TABLE) \
+	    $(if $(LATENCY_RUN),--run $(LATENCY_RUN)) $(if $(LATENCY_COMMIT),--commit $(LATENCY_COMMIT))

@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] open.tcl]
 read_synthesised_netlist
 
 # core size
-# Standard cells and macros fill floorplan(utilisation) of the core. The
-# width is a whole number of row heights, so that a height of twice the
-# width is a whole number of rows.
+# The core is floorplan(core_width) wide, a whole number of row heights, and
+# floorplan(aspect) times as high, as fixed at RTL freeze; the utilisation
+# that the cells and macros give is reported.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -17,9 +17,11 @@ foreach lib [[ord::get_db] getLibs] {
     if {$site ne "NULL"} break
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {$cell_area / $floorplan(utilisation)}]
-set core_width [expr {sqrt($core_area / $floorplan(aspect))}]
-set core_width [expr {$row_height * round($core_width / $row_height)}]
+set core_width $floorplan(core_width)
+set rows [expr {$core_width / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+    error "floorplan: a core width of $core_width um is not a whole number of $row_height um rows"
+}
 set core_height [expr {$floorplan(aspect) * $core_width}]
 puts [format "floorplan: %.1f um2 of cells and macros, core %.2f x %.2f um, utilisation %.2f%%" \
     $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]

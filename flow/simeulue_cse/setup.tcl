@@ -28,7 +28,10 @@ set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
 set synth(pass_buffer) {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
-set floorplan(utilisation) 0.53
+# The outline was fixed at RTL freeze from 53% utilisation: a core of
+# 255.15 um (945 rows of 0.27 um) by twice that, in a die of 257.31 x
+# 514.62 um.
+set floorplan(core_width) 255.15
 set floorplan(aspect) 2.0
 set floorplan(site) asap7sc7p5t
 set floorplan(core_margin) 1.08
