@@ -216,6 +216,9 @@ estimate_parasitics -placement
 # Each early branch gets a chain of delay cells at its handle, sized from
 # the cells' delay at the slow corner with about 1 fF of load; a few rounds
 # take up what the first estimate missed. The target is the latest branch.
+# Each cell is moved onto its handle, since insert_buffer left chains beside
+# the driver, where the last weak delay cell drove the whole wire to a PF
+# clock gate (12 fF, 227 ps of slew and a branch 270 ps late, run grt-9).
 set file [open $build/reports/4_cts_balance.rpt w]
 set means [branch_arrivals]
 puts $file "before balancing: [arrival_spread $means]"
@@ -240,6 +243,7 @@ for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
             if {$chosen eq ""} break
             insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
                 -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+            [[[$handle getNet] getFirstOutput] getInst] setLocation $x $y
             set deficit [expr {$deficit - [dict get $cts(delay_cells) $chosen]}]
             incr inserted
             incr changed
@@ -257,6 +261,103 @@ close $file
 join_regions
 set_placement_padding -global -left $place(detail_pad) -right $place(detail_pad)
 detailed_placement
+
+# scan order by clock branch
+# The chains were stitched by location before the tree, so that neighbouring
+# flops often hang on different leaf nets, whose skew at the fast corner
+# their links then need hold cells for. Within each run of flops between
+# lockup latches the ends stay, and the flops between follow each other by
+# leaf net, the nets in the order in which they first come.
+proc restitch_by_leaf {listing report} {
+    set block [ord::get_db_block]
+    set runs {}
+    set run {}
+    set chain ""
+    set file [open $listing]
+    foreach line [split [read $file] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\d+) (flop|lockup) (\S+)$} $line -> number kind name]} {
+            error "scan order: cannot read '$line' in $listing"
+        }
+        if {$number ne $chain || $kind eq "lockup"} {
+            if {[llength $run]} {
+                lappend runs $run
+            }
+            set run {}
+            set chain $number
+        }
+        if {$kind eq "flop"} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "scan order: no flop $name in the database"
+            }
+            lappend run $inst
+        }
+    }
+    close $file
+    if {[llength $run]} {
+        lappend runs $run
+    }
+
+    set before 0
+    set after 0
+    set orphans {}
+    foreach run $runs {
+        set leaves [dict create]
+        foreach inst [lrange $run 1 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat [lindex $run 0] {*}[dict values $leaves] [lindex $run end]]
+        for {set index 1} {$index < [llength $run]} {incr index} {
+            foreach {list counter} [list $run before $order after] {
+                set net_a [[[lindex $list [expr {$index - 1}]] findITerm CLK] getNet]
+                set net_b [[[lindex $list $index] findITerm CLK] getNet]
+                if {$net_a ne $net_b} {
+                    incr $counter
+                }
+            }
+        }
+        if {$order eq $run} continue
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            set scan_in [[lindex $order $index] findITerm SI]
+            set old [$scan_in getNet]
+            set source [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+            if {$old eq $source} continue
+            set driver [$old getFirstOutput]
+            $scan_in disconnect
+            $scan_in connect $source
+            if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                lappend orphans [$driver getInst]
+            }
+        }
+    }
+
+    # Buffers that repair had put on a scan link and that now drive nothing
+    set removed 0
+    while {[llength $orphans]} {
+        set inst [lindex $orphans 0]
+        set orphans [lrange $orphans 1 end]
+        set output [$inst getFirstOutput]
+        set net [$output getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        set input [[$inst findITerm A] getNet]
+        $output disconnect
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+        incr removed
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL" && [llength [$input getITerms]] == 1 \
+                && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend orphans [$driver getInst]
+        }
+    }
+    set line "scan order: [llength $runs] runs, links between leaf nets $before before and $after after, $removed link buffers removed"
+    puts $line
+    set file [open $report w]
+    puts $file $line
+    close $file
+}
+restitch_by_leaf $build/scan_chains.txt $build/reports/4_cts_scan_order.rpt
 
 # propagated clocks
 # The port budgets count from the mean clock arrival, which the SDC takes

@@ -11,9 +11,7 @@ set_dont_use $layout(dont_use)
 
 # global route
 # The lower layers are held back most, as the cells' pins and rails crowd
-# them, which leaves the detailed router room on M2 and M3. Above M3 the
-# grid's straps already take a share; at 0.15 there, six gcells of the hub
-# overflowed by one track each and the router's extra passes did not end.
+# them, which leaves the detailed router room on M2 and M3 (route(adjustments)).
 foreach {layer adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -11,14 +11,17 @@ set db [ord::get_db]
 set chains $scan(chains)
 set scan_enable [[$block findBTerm $scan(enable)] getNet]
 
-# Replaces an instance by one of another master under the same name and
-# place. The scan flop has pins that the plain flop lacks, so it is created
-# anew and the plain flop's nets are carried over by pin name.
+# Replaces an instance by one of another master under the same name, place
+# and placement group. The scan flop has pins that the plain flop lacks, so
+# it is created anew and the plain flop's nets are carried over by pin name.
+# A new instance joins no group, which left the PF registers outside their
+# region from here on (run grt-9).
 proc replace_master {inst master} {
     set name [$inst getName]
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -31,6 +34,9 @@ proc replace_master {inst master} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus $status
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }

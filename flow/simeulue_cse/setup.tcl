@@ -140,7 +140,16 @@ set cts(balance_tolerance) 12
 set cts(balance_rounds) 3
 
 # routing stage
-set route(adjustments) {M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# Capacity held back from the global route on each layer, on top of the
+# straps and macro obstructions that it already counts. M2 and M3 carry the
+# cells' pins and rails, M4 the SRAM pins, and M4 and M6 the spine and the
+# hub's other east-west buses. At 0.1 on M4 and M6 the global route hid the
+# hub's crowding (no overflow, then 27,322 markers after the router's first
+# pass, run route-6). M5 and M7 stay at 0.1, because from 0.15 up the
+# global router stops with GRT-0229 on one vertical edge (usage 3,418
+# against a limit of 3,400, run grt-9 and trials on its clock tree
+# database).
+set route(adjustments) {M2 0.5 M3 0.4 M4 0.25 M5 0.1 M6 0.2 M7 0.1}
 set route(congestion_iterations) 20
 set route(setup_margin) 0
 set route(hold_margin) 5
