@@ -12,5 +12,6 @@ at 1.0 GHz.
    plan
    interface
    integration
+   release
    design_review
    model
