@@ -25,12 +25,16 @@ foreach inst [$block getInsts] {
 # The builder's own allowance for the clock gates' subtrees overshoots (the
 # gates with eight registers came 130 ps after those with 192), so it is
 # left out and the branches are balanced below.
+# No non-default rules: every gated subtree's root got double spacing, the
+# global route overflowed and spent over 40 extra passes taking the rules
+# off the PF clock gates' roots one at a time (run grt-12, stopped after
+# 88 min). Without them it ended with no overflow (run grt-14).
 # No dummy loads: the builder put 1,268 of them on the trees, three on each
 # 32-register PF clock gate, whose trees overlap in the PF register file
 # where detailed routing stalled (runs/routing.rst); the branches are
 # balanced below with delay cells at their gates instead.
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-    -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load -apply_ndr none
 
 # SRAM clock pins on the register tree
 # Each pin joins the leaf net nearest to it among those below its old net
