@@ -212,3 +212,99 @@ the 11-cycle latency table, the macro sizes, the pin positions and
 orientations, the 242.6 um tier in a 250 um core, the 53% utilisation
 arithmetic, the pin counts per edge, the SRAM and port timing budgets at SS,
 the merge equations and the routing-ID formula.
+
+
+Review of the first layout
+--------------------------
+
+After the first whole sign-off run (signoff-2) the landed records, scripts
+and layout pictures were read again, without running the flow, and gave
+rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The global placer centres the PF register file in the channel-1
+       crossing of the hub, between the template pairs. With the clock
+       gates' trees, the balancing delay cells and the hold buffers those
+       10 um squares reach 81.6% cell area, and all 15 markers left after
+       pass 4 of run route-6 lie there.
+     - high
+     - Open. Regions beside the template macros made the global placer
+       diverge or cost 270 ps of setup (runs grt-7 to grt-13). The
+       crowding itself came mostly from the clock tree and the hold
+       buffers of the scan links (C2, C3): hold repair at the tree now adds
+       703 cells, where it added about 6,400.
+     - runs grt-7 to grt-13, ``scripts/cell_density.py`` at global route
+   * - C2
+     - The gated branches are balanced with HB1 to HB4 delay cells, the
+       hold skew reads 112 ps at FF, and one branch moves 90 ps after
+       balancing. The HB cells scale from SS to FF by 1.73 to 1.78, the
+       BUFx12 tree buffers by 1.60 to 1.65, which explains about 7 ps of a
+       150 ps chain, not 112. The trace showed the cause:
+       ``insert_buffer`` left each chain beside the branch's driver, so the
+       last weak delay cell drove the whole wire to a PF clock gate (12 fF,
+       227 ps of slew, the branch 270 ps late, run grt-9).
+     - high
+     - Each delay cell is moved onto its branch's handle before
+       legalisation. Balancing is measured after legalisation in each
+       round, and repair's legalisation moves only new and resized cells.
+     - runs grt-9, grt-12 and cts-14 (``4_cts_balance.rpt``,
+       ``report_clock_latency``)
+   * - C3
+     - The chains are stitched by location before the tree, so neighbouring
+       flops hang on different leaf nets, and most hold buffers sit on the
+       ``QN`` to ``SI`` links.
+     - medium
+     - After the tree each run of flops between lockup latches keeps its
+       ends and is ordered by leaf net, so links between leaf nets fall
+       from 10,283 to 3,178. The chain lengths do not change.
+     - run grt-12 (``4_cts_scan_order.rpt``, hold repair at the tree),
+       ``scripts/scan_shift.sh`` on the global-route netlist
+   * - C4
+     - The layer adjustments were cut to 0.1 on M4 to M7 to clear six
+       overflowed gcells, and the router then found 27,322 markers after
+       its first pass.
+     - medium
+     - 0.25 on M4 and 0.2 on M6, where the spine and the hub's east-west
+       buses run. M5 and M7 stay at 0.1, because from 0.15 up the global
+       router stops with GRT-0229.
+     - runs grt-12 and the adjustment trials on the grt-9 database
+   * - C5
+     - The worst setup path of signoff-2 runs from ``pf_regs.a_select_q``
+       through the PF register file's read multiplexer into
+       ``apb_regs.command_rdata`` (-87.7 ps at SS).
+     - medium
+     - A register stage on the PF register read in ``cse_apb_regs``, one
+       more APB wait state (interface, changes after the freeze).
+     - run function-1 (bench, coverage, mutants), sign-off of the next
+       routed database
+   * - C6
+     - ``bank_op_a_ret`` and ``bank_op_b_rmw`` are listed as retimed, but
+       their D input is a constant 1. They carry no information.
+     - low
+     - The station registers and the issue unit's constant outputs are
+       removed, the banks' inputs tied at the top, and the ``[[retimed]]``
+       entry dropped.
+     - run function-1 (lock, design, bench, mutants, coverage pass)
+   * - C7
+     - ``make signoff`` from an empty build takes longer than a working day
+       on this machine (global route 31 min, the router over 5 h, sign-off
+       2 h 43 min at six jobs).
+     - medium
+     - Open. Stage wall times are now in the runs table, and the router's
+       time is judged after C1 to C4.
+     - runs table
+   * - C8
+     - No SLVT cell is used, against a cap of 25%.
+     - low
+     - None yet. SLVT goes only on paths that a report shows to need it,
+       in the ECO round, with ``scripts/check_slvt.py`` holding the cap.
+     - ``scripts/check_slvt.py``

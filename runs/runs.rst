@@ -16,8 +16,13 @@ files equal those of the last commit named in each row. Runs place-9 to
 grt-5 are ``make grt`` on commit ed497ad in a build that held run
 place-8's stages up to global placement, whose inputs that commit leaves
 unchanged. Run grt-6 is ``make grt`` from an empty build on commit fe40aba,
-and route-6 ``make route`` on commit a3f9f8c from its database. The records are in placement-timing.rst, clock-tree.rst and
-routing.rst.
+and route-6 ``make route`` on commit a3f9f8c from its database. Runs grt-7 to
+grt-14 start from an empty build on the RTL of commit b42ece4, each ``make
+grt`` on a working copy between commits b42ece4 and 457601b whose flow
+change the row names; they keep the synthesis of run grt-9, and grt-12
+keeps the floorplan and global placement of a run that equalled it in
+those stages. The records are in placement-timing.rst, clock-tree.rst,
+routing.rst and closure.rst.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +37,7 @@ routing.rst.
      - DRC
      - cells
      - std-cell area (um2)
+     - wall time
    * - synth-1
      - first complete RTL (commit 609eaf8), ``MERGE_UNITS`` = 16
      - synthesis
@@ -42,6 +48,7 @@ routing.rst.
      - 
      - 64,885
      - 8,712
+     - 
    * - place-1
      - first complete RTL, flow without timing repair
      - detailed placement
@@ -51,6 +58,7 @@ routing.rst.
      - 
      - 
      - 66,981
+     - 
      - 
    * - place-2
      - APB slot and PF register write registered
@@ -62,6 +70,7 @@ routing.rst.
      - 
      - 63,965
      - 
+     - 
    * - place-3
      - internal reset registered, decoder copies registered
      - detailed placement
@@ -71,6 +80,7 @@ routing.rst.
      - 
      - 
      - 62,085
+     - 
      - 
    * - place-5
      - bank logic held in channel regions
@@ -82,6 +92,7 @@ routing.rst.
      - 
      - 63,966
      - 
+     - 
    * - place-6
      - pipelined hub (commit 988731e), timing repair at placement, ``rst_n`` budget 100 ps
      - detailed placement
@@ -92,6 +103,7 @@ routing.rst.
      - 
      - 63,101
      - 9,938
+     - 
    * - place-7a
      - scan chains stitched, ``scan_en`` budget 200 ps at 1 GHz (working copy before commit c355a3b)
      - detailed placement
@@ -102,6 +114,7 @@ routing.rst.
      - 
      - 65,000
      - 11,445
+     - 
    * - place-7
      - ``scan_en`` with the shift mode's 6 ns, ``test_mode`` freed for electrical repair (commit c355a3b)
      - detailed placement
@@ -112,6 +125,7 @@ routing.rst.
      - 
      - 65,037
      - 11,439
+     - 
    * - cts-1
      - balanced gated branches, SRAM pins hung after balancing
      - clock tree
@@ -122,6 +136,7 @@ routing.rst.
      - 
      - 86,257
      - 13,518
+     - 
    * - cts-2
      - SRAM pins hung before balancing
      - clock tree
@@ -132,6 +147,7 @@ routing.rst.
      - 
      - 80,561
      - 13,064
+     - 
    * - cts-3
      - leaf nets split from the clock gates (commit ccd7913)
      - clock tree
@@ -142,6 +158,7 @@ routing.rst.
      - 
      - 80,106
      - 13,029
+     - 
    * - grt-1
      - cts-2 database, adjustments 0.5, 0.4 and 0.15 above M3
      - global route
@@ -149,6 +166,7 @@ routing.rst.
      - 
      - 
      - 6 (2 passes); extra passes stopped after 41 min
+     - 
      - 
      - 
      - 
@@ -162,6 +180,7 @@ routing.rst.
      - 
      - 80,280
      - 13,048
+     - 
    * - route-1
      - grt-2 database, fill and decap placed before routing (commit 83548ab), 14 threads
      - detailed route, stopped in its first pass
@@ -171,6 +190,7 @@ routing.rst.
      - 
      - 20,844 in the first pass at 90%
      - 80,280 and 248,269 fill
+     - 
      - 
    * - route-2
      - fill after routing, filler cells only (commit 43c4609), 14 threads, beside a CI run
@@ -182,6 +202,7 @@ routing.rst.
      - 3,191 in the first pass at 20%
      - 80,280
      -
+     - 
    * - route-3
      - grt-2 database, marker report after each pass (commit 8218d67), 14 threads
      - detailed route, stopped in its second pass
@@ -191,6 +212,7 @@ routing.rst.
      - 
      - 31,082 after the first pass (98 min)
      - 80,280
+     - 
      - 
    * - grt-3
      - global route again on commit df2fa78 (route settings changed, flow unchanged)
@@ -202,6 +224,7 @@ routing.rst.
      - 
      - 80,280
      - 
+     - 
    * - route-4
      - router stops after its first pass (commit df2fa78), 14 threads
      - detailed route, first pass only
@@ -211,6 +234,7 @@ routing.rst.
      - 
      - 31,082 (89.9 min)
      - 80,280
+     - 
      - 
    * - final-1
      - fill, extraction and GDS of route-4 (commit 6c96d09)
@@ -222,6 +246,7 @@ routing.rst.
      - 31,082
      - 80,280 and 1,846,270 fill
      - 
+     - 
    * - synth-2
      - side-effect sweep counters reset (commit 1546970), synthesis with the RTL's encodings and names (commit 7756f37)
      - synthesis
@@ -232,6 +257,7 @@ routing.rst.
      - 
      - 
      - 68,413 (Yosys, macros included)
+     - 
    * - place-8
      - synth-2, hold repair with delay cells and in the shift mode, scan port buffers, no dummy clock loads (commit bc188d3), placement density 0.45 (commit 7618783)
      - detailed placement
@@ -242,6 +268,7 @@ routing.rst.
      - 
      - 66,171
      - 11,031
+     - 
    * - cts-4
      - place-8 database, same commits
      - clock tree
@@ -252,6 +279,7 @@ routing.rst.
      - 
      - 76,973
      - 12,435
+     - 
    * - grt-4
      - cts-4 database, whole route again after the incremental route stopped (commit ae2e8b8)
      - global route
@@ -262,6 +290,7 @@ routing.rst.
      - 
      - 77,259
      - 12,468
+     - 
    * - place-9
      - place-8's global placement, scan outputs held low while scan_en is low (commit 1d356e5)
      - detailed placement
@@ -272,6 +301,7 @@ routing.rst.
      - 
      - 66,178
      - 11,032
+     - 
    * - cts-5
      - place-9 database, same commits
      - clock tree
@@ -282,6 +312,7 @@ routing.rst.
      - 
      - 76,973
      - 12,435
+     - 
    * - grt-5
      - cts-5 database, legalisation with the unchanged cells locked (commit ed497ad)
      - global route
@@ -292,6 +323,7 @@ routing.rst.
      - 
      - 77,190
      - 12,461
+     - 
    * - route-5
      - grt-4 database, router to its last pass at 8 threads (commit ae2e8b8); stopped in its second pass, no database
      - detailed route, first pass
@@ -301,6 +333,7 @@ routing.rst.
      - 
      - 27,937 after the first pass (117 min)
      - 77,259
+     - 
      - 
    * - grt-6
      - ``make grt`` from an empty build (commit fe40aba); every stage gave runs synth-2 to grt-5 again
@@ -312,6 +345,7 @@ routing.rst.
      - 
      - 77,190
      - 12,461
+     - 31 min from empty
    * - route-6
      - grt-6 database, router to its last pass at 12 threads (commit a3f9f8c); stopped in pass 5, no database
      - detailed route, passes 0 to 4
@@ -322,3 +356,82 @@ routing.rst.
      - 27,322, 3,602, 2,050, 91 and 15 after passes 0 to 4 (43, 59, 38, 25 and 97 min)
      - 77,190
      - 
+     - 4 h 22 min to pass 5, stopped
+
+   * - function-1
+     - RTL of commit b42ece4: PF register read registered, constant station registers removed; ``signoff run --only lock,design,bench,mutants,coverage``
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 min 27 s
+   * - grt-7
+     - outline fixed at 255.15 um of core width; PF registers in four one-box regions
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - grt-9
+     - PF registers in one four-box region; scan order by leaf net; adjustments 0.3 on M4, 0.25 on M5 to M7
+     - global route, stopped by GRT-0229
+     - -21.2 (tree)
+     - -0.109 (tree)
+     - -29.3 (tree)
+     - 
+     - 
+     - 74,739
+     - 
+     - synthesis 3 min, floorplan to clock tree 36 min
+   * - grt-10
+     - PF registers in one box a template pair, SR-IOV registers free
+     - detailed placement, DPL-0017
+     - -59.6 (global placement)
+     - -1.663
+     - -5.8
+     - 
+     - 
+     - 64,384
+     - 
+     - 
+   * - grt-11
+     - grt-10 with the boxes on row edges
+     - clock tree, script error
+     - -311.7 (detailed placement)
+     - -30.0
+     - -6.2
+     - 
+     - 
+     - 66,188
+     - 
+     - 
+   * - grt-13
+     - grt-11 with the registers' next-value gates in the regions
+     - global placement, stopped
+     - -324.6
+     - -4.431
+     - -1.4
+     - 
+     - 
+     - 63,800
+     - 
+     - 
+   * - grt-12
+     - no PF region; delay cells on their handles, scan order by leaf net, scan keeps groups; adjustments 0.25 on M4, 0.2 on M6 (commit 457601b flow)
+     - clock tree
+     - 0.0
+     - 0.0
+     - +1.0
+     - 
+     - 
+     - 73,991
+     - 
+     - floorplan 7, global placement 6, scan 1, detailed placement 3, clock tree 14 min (4 and 8 threads)

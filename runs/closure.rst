@@ -1,0 +1,261 @@
+Closure at the fixed outline
+============================
+
+These runs start from an empty build on the RTL of commit b42ece4 (the
+debug read registered in ``cse_apb_regs``, the constant station registers
+removed) with the outline fixed at 257.31 x 514.62 um. Each was judged at
+placement, the clock tree or global route, as ``make grt`` at 8 threads on a
+working copy whose flow files are named in its section. Bins are the 10 um
+squares of ``scripts/cell_density.py``, as a share of their free area.
+
+PF register file in a region of its own, runs grt-7 to grt-11
+-------------------------------------------------------------
+
+Run route-6 stalled in the channel-1 crossing of the hub, where the global
+placer had centred the whole PF register file between the template pairs.
+We tried to give the file's registers and clock gates (``pf_regs.g_pf[*]``)
+an inclusive region beside the template macros. Four attempts failed, each
+for a different reason:
+
+* grt-7, one region a PF, each a 40 x 42 um box north or south of its
+  template macro. The global placer counts about 1,503 um2 of fixed area in
+  every region (the channel mouths' soft blockages, it seems, wherever they
+  lie), so each box had 218 um2 left for 190 um2 of cells::
+
+      [INFO GPL-1004] Minimum Feasible Density        0.8800 (cell_area / free_area)
+      Divergence occured in 1 regions.
+      [WARNING GPL-0999] Revert to iter:  664 overflow: 0.245
+
+  Detailed placement then packed the channel logic at the hub's edges to
+  82% to 91% (bins at x 90 to 150 um, y 150 and 350 um), against 20% to
+  32% before. The run was stopped in the clock tree.
+
+* grt-9, one region of the four boxes. The placer spreads a region over
+  its bounding box and fills the gaps with dummy cells. The region's
+  overflow stayed at 0.6 for 600 iterations, and the top level diverged
+  once the channel regions had settled (``Revert to iter: 641 overflow:
+  0.189``). The bank registers sat at 80% to 85% at the channel mouths
+  after detailed placement, and setup was -154.6 ps there. Two more faults
+  came out of this run. Scan insertion replaces each flop by a new
+  instance, which joined no group, so 1,671 of the 2,640 PF cells left the
+  region after scan (``flow/lib/scan.tcl`` now keeps the group). And the
+  global route stopped at once::
+
+      [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (225, 417) usage=3424 limit=3400
+
+* grt-10, one region for each template pair, a single box over both macros
+  from the hub's lower edge to its upper edge, without the SR-IOV
+  registers (Control, NumVFs, First VF Offset), which the decoder reads.
+  The regions settled (``Region 'pf1' placement finished at iteration
+  441``), and the top level diverged ten iterations later (``Revert to
+  iter: 411 overflow: 0.194``). Detailed placement stopped with
+  ``DPL-0017 cannot place instance _63573_``: the boxes ended inside a row,
+  which neither the region nor the free cells could then use.
+
+* grt-11, as grt-10 with the boxes on row edges. Detailed placement ended,
+  but the top level diverged again (``Revert to iter: 359 overflow:
+  0.192``), and setup after detailed placement was -311.7 ps (TNS
+  -30.0 ns), on the APB read of the template words into
+  ``apb_regs.command_rdata``. Its clock tree stopped on a script error.
+
+In every attempt the top level of the global placement diverged soon after
+the last region had settled, and the revert to an early snapshot left the
+whole placement half spread. A global placement of the same database
+without the PF regions converged (``Global placement finished at iteration
+427``, setup -58.0 ps). The registers' next-value gates, which stay at the
+top level, are pulled into the boxes, where the top level may not place
+them.
+
+Run grt-13 put those gates into the regions as well: the flop's D input
+driver and the gate before it, where each drives only the next (2,176
+gates). The global placement then converged without a revert (``Global
+placement finished at iteration 916``), but setup after it was -324.6 ps
+(TNS -4.43 ns) against -58.0 ps without the regions, on paths from the
+side-effect unit through the PF tables that now had to reach the boxes.
+The run was stopped after scan insertion. The PF register file stays where
+the placer puts it, and its crowding is taken on at its causes, the clock
+tree and the scan links (C2 and C3 of the layout review,
+doc/design_review.rst).
+
+Global route layer adjustments
+------------------------------
+
+The adjustments that were raised for the detailed router (0.3 on M4, 0.25
+on M5 to M7) stop the global router with GRT-0229 before its first pass.
+Trials on the clock tree database of run grt-9, each a global route alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2 / M3 / M4 / M5 / M6 / M7
+     - result
+   * - 0.5 / 0.4 / 0.3 / 0.25 / 0.25 / 0.25
+     - GRT-0229, usage 3,424 at (225, 417), limit 3,400
+   * - 0.5 / 0.4 / 0.25 / 0.2 / 0.2 / 0.2
+     - GRT-0229, usage 3,424 at (225, 417)
+   * - 0.5 / 0.4 / 0.2 / 0.15 / 0.15 / 0.15
+     - GRT-0229, usage 3,418 at (225, 418)
+   * - 0.5 / 0.4 / 0.25 / 0.1 / 0.2 / 0.1
+     - routes (extra passes on the crowded grt-9 placement; the trial was
+       stopped after pass 15)
+   * - 0.5 / 0.4 / 0.1 / 0.1 / 0.1 / 0.1
+     - routes (stopped after pass 7)
+
+The router raises this error when an edge's usage passes a fixed multiple
+of its capacity, and the same error stopped the incremental route of run
+grt-4 with a usage of 65,535 (runs/routing.rst). Here only the vertical
+layers M5 and M7 bring it on. The flow now holds back
+0.25 of M4 and 0.2 of M6, where the spine and the hub's other east-west
+buses run, and stays at 0.1 on M5 and M7.
+
+Clock tree and scan order, runs grt-9, grt-12 and cts-14
+--------------------------------------------------------
+
+The latest branch of run grt-9 came 270 ps after the others. Its clock
+path showed the cause: the three delay cells that balance a PF clock gate
+stood beside the branch's driver, 20 to 60 um from the gate, so that the
+last HB1xp67 drove the wire to the gate::
+
+     1    8.2  153.3   87.9 1507.9 ^ clock_balance_135118545/Y (HB1xp67_ASAP7_75t_L)
+     1   12.1  226.7  121.9 1629.9 ^ clock_balance_180518999/Y (HB1xp67_ASAP7_75t_L)
+     1    8.5   60.2   56.2 1686.0 ^ pf_regs.g_pf[0].g_register[16].register_gate.icg/GCLK (ICGx2_ASAP7_75t_L)
+
+``insert_buffer`` does not keep the location that it is given when it
+splits a net at a load pin, and the legaliser then kept the cells out of
+the PF region. Each delay cell is now moved onto its branch's handle as it
+goes in (commit 457601b). The HB cells' own scaling from SS to FF (1.73 to
+1.78 for HB1 to HB4, against 1.60 to 1.65 for BUFx12) accounts for about
+7 ps of a 150 ps chain, so the 112 ps of hold skew in runs/clock-tree.rst
+came from such chains and not from the cells' scaling.
+
+The scan chains were stitched by location before the tree. After the tree
+each run of flops between lockup latches keeps its two ends and is
+reordered by leaf clock net, the leaf nets in the order in which the chain
+first reaches them (``restitch_by_leaf`` in ``flow/lib/cts.tcl``). The chain
+lengths do not change. The flush of all eight chains in Icarus
+(``scripts/scan_shift.sh``) passes on the netlist of run grt-12's clock tree
+database, 2,024 or 2,025 flops a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the clock tree
+     - before
+     - grt-9 (scan order)
+     - grt-12 (both)
+   * - links between leaf nets
+     - 
+     - 11,243 to 2,965
+     - 10,283 to 3,178
+   * - hold endpoints found, ``func`` pass
+     - 6,634 (cts-5)
+     - 4,440
+     - 3,179
+   * - hold cells inserted, ``func`` pass
+     - 6,397 at the tree and global route (grt-5)
+     - 3,264
+     - 657
+   * - hold endpoints / cells, ``shift`` pass
+     - 33 / 34 (grt-4)
+     - 33 / 66
+     - 33 / 46
+   * - branch arrivals after balancing, SS (ps)
+     - 568.1 to 589.5 (cts-3)
+     - 590.6 to 612.2
+     - 584.1 to 605.5
+   * - branch arrivals after repair, SS (ps)
+     - 570.6 to 676.9 (cts-3)
+     - 
+     - 584.4 to 702.1
+   * - worst setup / hold after repair (ps)
+     - 
+     - -21.2 / -29.3
+     - 0.0 / +1.0
+   * - cells
+     - 
+     - 74,739
+     - 73,991
+
+In grt-12 a branch of channel 3's north mouth still comes late after
+repair (``g_channel[3].g_bank[3].bank.ret_valid_reg``, 702.6 ps at SS
+against 502.6 ps for the earliest register), because its four delay cells
+were legalised apart in the crowded mouth (3.6 fF on an HB4xp67, 114.6 ps
+for the 70 ps it was chosen for). Run cts-14 legalised the design after
+each round of balancing, so that the rounds measured the legalised wires,
+and let repair move only the cells it had added or resized. The spread after
+repair narrowed to 654.8 to 723.6 ps, but every round of legalisation
+moved the latest branch later again (564.3, 620.8, 668.0 and 725.6 ps),
+so that the insertion grew by 70 ps. That change was not kept.
+
+Global route without overflow, runs grt-12 and grt-14
+-----------------------------------------------------
+
+Run grt-12 (commit 457601b's flow) reached the clock tree with setup met
+and hold at +1.0 ps. Its global route with 0.25 on M4 and 0.2 on M6
+overflowed, ran its 20 extra passes, and then started taking the
+non-default rule (double spacing) off one clock net at a time, each
+followed by 20 more passes::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_pf_regs.g_pf\[0\].g_register\[14\].register_clk
+
+The tree builder gives that rule to the root of every gated subtree, and
+the PF register file alone has 80 clock gates. The run was stopped after
+88 minutes in the global route. Run grt-14 is the same flow with the tree
+built by ``-apply_ndr none`` (commit 4964a97), from run grt-12's placed
+database. Its clock tree came out the same as grt-12's (73,991 cells, hold
++1.0 ps), and the global route ended after its extra passes with no
+overflow::
+
+    Total         13613729       2489905           18.29%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1600788 um
+    global route: 492 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - grt-5 / grt-6 (before)
+     - grt-14
+   * - adjustments M4 / M5 / M6 / M7
+     - 0.1 / 0.1 / 0.1 / 0.1
+     - 0.25 / 0.1 / 0.2 / 0.1
+   * - overflow
+     - 0
+     - 0
+   * - setup before / after repair (ps)
+     - -90.6 / -3.2
+     - -170.4 / -10.3
+   * - setup TNS after repair (ns)
+     - -0.004
+     - -0.031
+   * - hold after repair (ps)
+     - -3.2
+     - +1.0
+   * - hold cells
+     - 6,399
+     - 3,598
+   * - cells
+     - 77,190
+     - 74,817
+   * - busiest 10 um squares
+     - PF clock gates at x 90 um, y 240 um (81.6%), channel 2 south (73% to 81%)
+     - channel 3 north mouth (82.5% to 90.8%), channel 2 south mouth (70.5% to 82.3%), the template pair 1 gap (73.9%, 87 clock cells)
+   * - global-route repair
+     - 457 s
+     - 1,347 s
+
+The PF register file's squares in the channel-1 crossing are no longer
+among the busiest: none of the twelve busiest lies there, and the
+twelfth holds 57.5%. The worst setup path is the APB read of a template
+word, ``template_store.apb_read_pf[1]_reg`` to
+``apb_regs.command_rdata[8]_reg`` (-10.3 ps), the path that C5 registered
+for the PF registers. Hold repair on the global-route parasitics found 358
+endpoints, the worst a PF register's scan input at -38.2 ps, and took most
+of the 1,347 s of repair; the hold skew at FF reads 155.8 ps between
+``pf_regs.b_set_q`` and the PF registers (``5_1_grt.clock.rpt``).
+
+Stage wall times of the two runs, with the floorplan and global placement
+at 4 threads and the rest at 8 (grt-14's clock tree and global route at
+6): synthesis 3 min, floorplan 7 min, global placement 6 min, scan
+insertion 1 min, detailed placement 3 min, clock tree 14 min, global route
+with repair 34 min.
