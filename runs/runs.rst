@@ -426,7 +426,7 @@ routing.rst and closure.rst.
      - 
    * - grt-12
      - no PF region; delay cells on their handles, scan order by leaf net, scan keeps groups; adjustments 0.25 on M4, 0.2 on M6 (commit 457601b flow)
-     - clock tree
+     - clock tree; global route stopped after 88 min of extra passes
      - 0.0
      - 0.0
      - +1.0
@@ -435,3 +435,14 @@ routing.rst and closure.rst.
      - 73,991
      - 
      - floorplan 7, global placement 6, scan 1, detailed placement 3, clock tree 14 min (4 and 8 threads)
+   * - grt-14
+     - grt-12's placement, clock tree without non-default rules (commit 4964a97 flow)
+     - global route
+     - -10.3
+     - -0.031
+     - +1.0
+     - 0
+     - 
+     - 74,817
+     - 12,255
+     - clock tree 14 min, global route 8 min and repair 22 min (6 threads)
