@@ -276,7 +276,8 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
      - 0.25 on M4 and 0.2 on M6, where the spine and the hub's east-west
        buses run. M5 and M7 stay at 0.1, because from 0.15 up the global
        router stops with GRT-0229.
-     - runs grt-12 and the adjustment trials on the grt-9 database
+     - runs grt-12 and grt-14 and the adjustment trials on the grt-9
+       database; run route-7 (markers where the cells are densest)
    * - C5
      - The worst setup path of signoff-2 runs from ``pf_regs.a_select_q``
        through the PF register file's read multiplexer into
@@ -299,8 +300,9 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        on this machine (global route 31 min, the router over 5 h, sign-off
        2 h 43 min at six jobs).
      - medium
-     - Open. Stage wall times are now in the runs table, and the router's
-       time is judged after C1 to C4.
+     - Open. Stage wall times are now in the runs table. With C2 to C4
+       the router ends in 36 min (run route-7), and global-route repair
+       takes 22 min; sign-off of the whole flow has not been timed again.
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

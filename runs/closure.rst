@@ -259,3 +259,83 @@ at 4 threads and the rest at 8 (grt-14's clock tree and global route at
 6): synthesis 3 min, floorplan 7 min, global placement 6 min, scan
 insertion 1 min, detailed placement 3 min, clock tree 14 min, global route
 with repair 34 min.
+
+Detailed route of the grt-14 database, run route-7
+--------------------------------------------------
+
+Run route-7 is ``make route`` (12 threads) from the grt-14 database, on a
+working copy whose flow equals commit 4964a97. The router ran to its end
+with no marker left, in 36 min (``detailed route: 2171 s``), where run
+route-6 on the earlier flow had spent 4 h 22 min and stopped in pass 5 with
+15 markers left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - markers, route-7
+     - 21,555
+     - 2,197
+     - 1,231
+     - 16
+     - 1
+     - 1
+     - 0
+   * - minutes, route-7
+     - 12.5
+     - 12.2
+     - 4.7
+     - 1.4
+     - 0.1
+     - 0.1
+     - 0.3
+   * - markers, route-6
+     - 27,322
+     - 3,602
+     - 2,050
+     - 91
+     - 15
+     - 
+     - 
+   * - minutes, route-6
+     - 43
+     - 59
+     - 38
+     - 25
+     - 97
+     - 
+     - 
+
+The router writes its markers from pass 1 on (``-drc_report_iter_step
+1``). After pass 1 the busiest 10 um squares (``scripts/route_markers.py``)
+are those that ``scripts/cell_density.py`` put first on the grt-14
+database: the mouth of channel 3 north (x 220 um, y 350 um, 85 markers,
+90.8% cell area; y 340 um, 42 markers), the mouth of channel 2 south (x 150
+to 160 um, y 160 um, 49 and 34 markers, 71.7% to 82.3%) and the gap of
+template pair 1 (x 120 um, y 240 um, 33 markers, 73.9% with 87 clock
+cells). The global route itself reported no overflow anywhere, so its
+own map shows none of these places, and the cell density is what
+predicted them. The 16 markers after pass 3 lay at x 150 to 160 um, y 160
+and 270 um, and one each in three other squares.
+
+Slack on the router's own extraction (the stage report, not sign-off):
+setup -59.4 ps (TNS -1.04 ns) and hold -21.4 ps, with 74,817 cells. The
+worst setup paths all cross the hub into registers that gather several
+sources::
+
+    -59.4  template_store.apb_read_pf[1]_reg -> apb_regs.command_rdata[8]_reg
+    -48.8  pf_regs.a_select_q[17]_reg -> completion.g_line[0].stage[30]_reg
+    -44.2  issue.apb_take_q_reg -> apb_regs.command_rdata[1]_reg
+    -42.4  pf_regs.g_pf[0].g_register[0].register_value[0]_reg -> side_effect.event_room_one_reg
+
+The first and third are APB reads into ``command_rdata``, the same kind of
+path that C5 registered for the PF registers, and the second is the PF
+register file's read return to the completion line. These are what the ECO
+round (``flow/lib/eco.tcl``, still off) and the next RTL change are for.

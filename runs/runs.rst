@@ -446,3 +446,14 @@ routing.rst and closure.rst.
      - 74,817
      - 12,255
      - clock tree 14 min, global route 8 min and repair 22 min (6 threads)
+   * - route-7
+     - grt-14 database, router to its last pass at 12 threads (commit 4964a97 flow)
+     - detailed route, passes 0 to 6
+     - -59.4 (router's extraction)
+     - -1.040
+     - -21.4
+     - 
+     - 21,555, 2,197, 1,231, 16, 1, 1 and 0 after passes 0 to 6
+     - 74,817
+     - 12,255
+     - 36 min

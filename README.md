@@ -33,10 +33,10 @@ from the macros.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -10.3 ps (TNS -31 ps) at global route (run grt-14) | open |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow +1.0 ps at global route (run grt-14), with 3,598 hold cells | open |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -10.3 ps (TNS -31 ps) at global route (run grt-14) and -59.4 ps (TNS -1.04 ns) on the router's own extraction of the complete route (run route-7) | open |
+| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow +1.0 ps at global route with 3,598 hold cells (run grt-14) and -21.4 ps on the router's own extraction (run route-7) | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
-| routing | no overflow, M1 to M7 for signals | no global-route overflow with 0.25 of M4 and 0.2 of M6 held back (run grt-14); detailed route: run route-7 (runs/closure.rst) | open |
+| routing | no overflow, M1 to M7 for signals, a route to the router's end without markers | no global-route overflow with 0.25 of M4 and 0.2 of M6 held back (run grt-14); the router ends with no marker in 36 min, 21,555 markers after pass 0 and 0 after pass 6 (run route-7, runs/closure.rst); DRC and LVS of sign-off not yet run on it | open |
 | latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL of commit b42ece4 (run function-1, runs/latency.rst); the bench passed on the synthesised and the final netlist of an earlier RTL (run signoff-2, gatesim) | met on the RTL |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
 | per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
@@ -74,14 +74,15 @@ The design is not signed off. What is closed and what is open:
   0.25 on M4 and 0.2 on M6, with M5 and M7 left at 0.1 because the global
   router stops with GRT-0229 above that; with the clock tree's
   non-default rules off, the global route of run grt-14 ends without
-  overflow. C1 is open: four placement regions for the PF register file
+  overflow, and the router's markers after its first passes lie in the
+  squares of highest cell density (run route-7). C1 is open: four placement regions for the PF register file
   made the global placer diverge, and a fifth cost 270 ps of setup (runs
   grt-7 to grt-13), so the file stays where the placer puts it. C7 is
   open and C8 unused.
-* Open, detailed routing: no route of the current flow has run to its
-  end. Run route-6 (an earlier flow) stalled in the PF register file's
-  clock-gate squares after pass 4. Run route-7 (below) is the first
-  detailed route of the current flow.
+* Detailed routing of the current flow runs to its end: run route-7 left
+  no marker after pass 6, in 36 min at 12 threads, where run route-6 (an
+  earlier flow) stalled for hours in the PF register file's clock-gate
+  squares. Sign-off's routing, DRC and LVS have not yet judged it.
 * Open, timing, `clocks`, `electrical`, `sdc`, `reset_x_netlist` and the
   ECO round: each waits for a routed database of the current flow and a
   sign-off run on it. The figures of run signoff-2 stand in the targets
