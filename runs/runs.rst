@@ -457,3 +457,14 @@ routing.rst and closure.rst.
      - 74,817
      - 12,255
      - 36 min
+   * - final-2
+     - route-7 database, ECO round off, fill, extraction and stream (``make gds``, commit 4964a97 flow)
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 74,817
+     - 12,255
+     - 7 min

@@ -10,14 +10,14 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 
 ![routed layout](runs/route.png)
 
-The picture shows the block after the router's first pass (run final-1,
-commit 6c96d09): 16 state banks in two tiers of eight along the north and
-south edges, facing in pairs across four channels, with their logic at the
-hub end of each channel, and the hub band between the tiers with the
-template macros, the PF register file and the issue logic. The placed block
-of the current flow is in runs/place.png (runs grt-12 and grt-14, which share
-their placement). The current flow has not yet produced a routed database
-to its end (Status below).
+The picture shows the routed block of the current flow (run route-7 with
+fill and stream, `make gds` on the flow of commit 4964a97): 16 state banks
+in two tiers of eight along the north and south edges, facing in pairs
+across four channels, with their logic at the hub end of each channel, and
+the hub band between the tiers with the template macros, the PF register
+file and the issue logic. The placed block is in runs/place.png (runs
+grt-12 and grt-14, which share their placement). Sign-off has not yet
+judged this database as a whole (Status below).
 
 ## Targets and results
 
