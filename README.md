@@ -39,7 +39,7 @@ from the macros.
 | routing | no overflow, M1 to M7 for signals, a route to the router's end without markers | no global-route overflow with 0.25 of M4 and 0.2 of M6 held back (run grt-14); the router ends with no marker in 36 min, 21,555 markers after pass 0 and 0 after pass 6 (run route-7, runs/closure.rst); DRC and LVS of sign-off not yet run on it | open |
 | latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL of commit b42ece4 (run function-1, runs/latency.rst); the bench passed on the synthesised and the final netlist of an earlier RTL (run signoff-2, gatesim) | met on the RTL |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
-| per-bank spine slack at SS | all positive | worst +114.4 ps (channel 3 return) on the final-1 database with its extracted parasitics (run signoff-2, runs/bank_paths.txt) | met |
+| per-bank spine slack at SS | all positive | worst +64.0 ps (channel 0 return) on the database of run final-2 with the flow's extraction (`make check-bank-paths`, runs/bank_paths.txt); +114.4 ps on the final-1 database with sign-off's extraction (run signoff-2) | met |
 | SLVT share | at most 25% of cells | 0.0% of 80,280 standard cells (run signoff-2) | met |
 | outline | die 257.30 to 257.32 x 514.61 to 514.63 um, at most 132,420 um2 (fixed at RTL freeze) | die 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py` on run grt-14) | met |
 | starting utilisation | 53% | 53.04% at the floorplan (run grt-14) | met |
