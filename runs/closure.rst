@@ -339,3 +339,45 @@ The first and third are APB reads into ``command_rdata``, the same kind of
 path that C5 registered for the PF registers, and the second is the PF
 register file's read return to the completion line. These are what the ECO
 round (``flow/lib/eco.tcl``, still off) and the next RTL change are for.
+
+Final stage and first checks on the routed database, runs final-2 and signoff-3
+--------------------------------------------------------------------------------
+
+Run final-2 is ``make gds route-image`` on the route-7 database (ECO round
+off): fill, extraction, netlist and stream in 7 min. On it:
+
+* The scan chains flush in Icarus on the final netlist
+  (``scripts/scan_shift.sh`` on ``6_final.v``): all eight chains, 2,024 or
+  2,025 flops each, every bit correct.
+* The per-bank spine table (``make check-bank-paths`` with the final
+  stage's SPEF, runs/bank_paths.txt) is positive in every row, worst
+  +64.0 ps on channel 0's return.
+
+Run signoff-3 is ``signoff run signoff/simeulue_cse.toml --only timing -j
+12`` on that database. Its timer takes one corner and mode at a time, about
+16 min each, so the run had not reached its verdict when the work was
+handed in, and was stopped. What its ``func`` reports had given by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``
+     - setup (ps)
+     - hold (ps)
+     - slew over 320 ps
+   * - SS
+     - -59.4 (5 paths below zero, down to -41.8)
+     - -7.8
+     - 10 pins, worst 354.6 ps
+   * - TT
+     - +565.7
+     - -8.8 (3 paths)
+     - 
+   * - FF
+     - not reached
+     - not reached
+     - 
+
+The setup paths are those of the route stage's report above, so the
+flow's extraction and sign-off's agree on this database. The ``shift``
+mode and the FF corner were not reached.

@@ -468,3 +468,25 @@ routing.rst and closure.rst.
      - 74,817
      - 12,255
      - 7 min
+   * - signoff-3
+     - final-2 database, ``signoff run --only timing -j 12``; stopped before its verdict, ``func`` at SS and TT only
+     - sign-off timing, partial
+     - -59.4 (SS, func)
+     - 
+     - -7.8 (SS), -8.8 (TT)
+     - 
+     - 
+     - 74,817
+     - 12,255
+     - 16 min a corner and mode
+   * - gatesim-1
+     - final-2 database, ``signoff run --only gatesim -j 2``; latency runs on both netlists read before its verdict
+     - netlist simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

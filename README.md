@@ -37,14 +37,14 @@ from the macros.
 | hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func (60 endpoints) and -62.9 ps at SS in shift (run signoff-2); current flow +1.0 ps at global route with 3,598 hold cells (run grt-14) and -21.4 ps on the router's own extraction (run route-7) | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
 | routing | no overflow, M1 to M7 for signals, a route to the router's end without markers | no global-route overflow with 0.25 of M4 and 0.2 of M6 held back (run grt-14); the router ends with no marker in 36 min, 21,555 markers after pass 0 and 0 after pass 6 (run route-7, runs/closure.rst); DRC and LVS of sign-off not yet run on it | open |
-| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL of commit b42ece4 (run function-1, runs/latency.rst); the bench passed on the synthesised and the final netlist of an earlier RTL (run signoff-2, gatesim) | met on the RTL |
+| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL of commit b42ece4 (run function-1) and on the synthesised and final netlists of run final-2 from four start states each (run gatesim-1), runs/latency.rst | met on the routed database of the current flow, not yet on a released one |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
 | per-bank spine slack at SS | all positive | worst +64.0 ps (channel 0 return) on the database of run final-2 with the flow's extraction (`make check-bank-paths`, runs/bank_paths.txt); +114.4 ps on the final-1 database with sign-off's extraction (run signoff-2) | met |
 | SLVT share | at most 25% of cells | 0.0% of 80,280 standard cells (run signoff-2) | met |
 | outline | die 257.30 to 257.32 x 514.61 to 514.63 um, at most 132,420 um2 (fixed at RTL freeze) | die 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py` on run grt-14) | met |
 | starting utilisation | 53% | 53.04% at the floorplan (run grt-14) | met |
 | pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | met |
-| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,024 or 2,025 flops in each chain, ordered by leaf clock net after the tree; every bit of all eight chains shifts through on the clock tree netlist of run grt-12 (`scripts/scan_shift.sh`) and on the final netlist of run final-1 (run signoff-2) | met |
+| scan | 8 chains within one flop, SDFH flops, no chain ending on a synchroniser | 2,024 or 2,025 flops in each chain, ordered by leaf clock net after the tree; every bit of all eight chains shifts through on the final netlist of run final-2 (`scripts/scan_shift.sh`) | met |
 | static IR drop | 3% per rail | 2.09% (VSS) and 2.08% (VDD), 14.6 mV (run signoff-2) | met |
 | power | estimate | 110.1 mW at TT on the workload, 100.5 mW of it in the SRAM models (run signoff-2) | reported |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | met |
