@@ -354,30 +354,37 @@ off): fill, extraction, netlist and stream in 7 min. On it:
   +64.0 ps on channel 0's return.
 
 Run signoff-3 is ``signoff run signoff/simeulue_cse.toml --only timing -j
-12`` on that database. Its timer takes one corner and mode at a time, about
-16 min each, so the run had not reached its verdict when the work was
-handed in, and was stopped. What its ``func`` reports had given by then:
+12`` on that database. Each corner and mode takes 8 to 16 min in its timer,
+and the run had not reached its verdict when the work was handed in, so it
+was stopped. What its reports had given by then:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``func``
+   * - mode, corner
      - setup (ps)
      - hold (ps)
      - slew over 320 ps
-   * - SS
+   * - ``func`` SS
      - -59.4 (5 paths below zero, down to -41.8)
-     - -7.8
+     - -7.8 (3 paths)
      - 10 pins, worst 354.6 ps
-   * - TT
+   * - ``func`` TT
      - +565.7
      - -8.8 (3 paths)
+     - none
+   * - ``shift`` SS
+     - +1,503.6
+     - -7.4 (3 paths)
      - 
-   * - FF
-     - not reached
-     - not reached
+   * - ``shift`` TT
+     - +1,624.2
+     - -8.8 (3 paths)
      - 
 
 The setup paths are those of the route stage's report above, so the
-flow's extraction and sign-off's agree on this database. The ``shift``
-mode and the FF corner were not reached.
+flow's extraction and sign-off's agree on this database. The three hold
+misses are the same in both modes: ``scan_in[3]`` into
+``g_channel[2].g_bank[0].bank.access_keep[28]_reg`` (the port's budget),
+and two internal paths of 1.3 and 1.2 ps. Signoff-2 had -62.9 ps of hold
+at SS in ``shift``. The FF corner had not reported in either mode.

@@ -469,11 +469,11 @@ routing.rst and closure.rst.
      - 12,255
      - 7 min
    * - signoff-3
-     - final-2 database, ``signoff run --only timing -j 12``; stopped before its verdict, ``func`` at SS and TT only
+     - final-2 database, ``signoff run --only timing -j 12``; stopped before its verdict, SS and TT only
      - sign-off timing, partial
      - -59.4 (SS, func)
      - 
-     - -7.8 (SS), -8.8 (TT)
+     - -7.8 (SS func), -7.4 (SS shift), -8.8 (TT)
      - 
      - 
      - 74,817
