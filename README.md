@@ -62,9 +62,10 @@ The design is not signed off. What is closed and what is open:
   twelve-run testbench with its mutants and line and branch coverage in
   CI, the constraints by mode, scan insertion with its shift simulation,
   the outline fixed at 257.31 x 514.62 um and held by the locked limits
-  and `scripts/check_floorplan.py`, the hand-off view scripts with their
-  read-back, and a whole sign-off run in both modes to its verdict (run
-  signoff-2, on a first-pass route of an earlier flow).
+  and `scripts/check_floorplan.py`, and a whole sign-off run in both modes
+  to its verdict (run signoff-2, on a first-pass route of an earlier
+  flow). The hand-off view scripts and their read-back are written; the
+  read-back has so far run only on a scratch database.
 * The layout review's findings C1 to C8 stand in doc/design_review.rst,
   each with its runs (runs/closure.rst). C2, C3, C5 and C6 are fixed: the
   clock tree's delay cells sit on their branches, the scan chains are
@@ -75,27 +76,36 @@ The design is not signed off. What is closed and what is open:
   router stops with GRT-0229 above that; with the clock tree's
   non-default rules off, the global route of run grt-14 ends without
   overflow, and the router's markers after its first passes lie in the
-  squares of highest cell density (run route-7). C1 is open: four placement regions for the PF register file
-  made the global placer diverge, and a fifth cost 270 ps of setup (runs
-  grt-7 to grt-13), so the file stays where the placer puts it. C7 is
-  open and C8 unused.
+  squares of highest cell density (run route-7). C1 is open: four
+  placement regions for the PF register file made the global placer
+  diverge, and a fifth cost 270 ps of setup (runs grt-7 to grt-13), so the
+  file stays where the placer puts it. C7 is open and C8 unused.
 * Detailed routing of the current flow runs to its end: run route-7 left
   no marker after pass 6, in 36 min at 12 threads, where run route-6 (an
   earlier flow) stalled for hours in the PF register file's clock-gate
   squares. Sign-off's routing, DRC and LVS have not yet judged it.
-* Open, timing, `clocks`, `electrical`, `sdc`, `reset_x_netlist` and the
-  ECO round: each waits for a routed database of the current flow and a
-  sign-off run on it. The figures of run signoff-2 stand in the targets
-  table and in signoff/pending. The ECO round (`flow/lib/eco.tcl`,
-  `eco(enabled)` 0) has never run.
+* Open, timing: on the complete route (run final-2) sign-off's timer gave
+  setup -59.4 ps at SS (five paths into `apb_regs.command_rdata` and the
+  completion line, all across the hub) and hold -7.8 ps (three paths),
+  before the run was stopped without its FF corner or verdict (run
+  signoff-3). The ECO round (`flow/lib/eco.tcl`, `eco(enabled)` 0) has
+  never run; it and a register stage on the APB template read are the next
+  steps. `clocks`, `electrical`, `sdc`, `reset_x_netlist`, `routing`,
+  `drc`, `lvs` and `rtl` on the final netlist wait for a whole sign-off run
+  of this database; signoff/pending keeps the rows and figures of run
+  signoff-2.
 * Surviving mutants, each written down in runs/mutants.rst: in the control
   draw the PF select of an APB template read and a write-buffer pop when the
   buffer is empty, both of which change nothing at the ports.
 * `make signoff` has not been run from an empty `build/`. The current flow
-  has been run from an empty build through global route (runs grt-9 to
-  grt-14, each stage's wall time in runs/runs.rst).
-* Release 1.0 (doc/release.rst) is not made: its views and integration
-  tables need the routed database.
+  has been run from an empty build to GDS in stages (runs grt-9 to grt-14,
+  route-7 and final-2, each stage's wall time in runs/runs.rst): about 35
+  min to the clock tree, 30 min of global route and repair, 36 min of
+  detailed route and 7 min to the stream.
+* Release 1.0 (doc/release.rst) is not made: its views, read-back and
+  integration tables wait for the database that closure signs off, and
+  doc/integration_tables.rst still comes from the clock tree database of
+  run grt-12.
 
 ## RTL freeze
 
