@@ -253,9 +253,11 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        last weak delay cell drove the whole wire to a PF clock gate (12 fF,
        227 ps of slew, the branch 270 ps late, run grt-9).
      - high
-     - Each delay cell is moved onto its branch's handle before
-       legalisation. Balancing is measured after legalisation in each
-       round, and repair's legalisation moves only new and resized cells.
+     - Each delay cell is moved onto its branch's handle as it goes in.
+       Partly open: in crowded squares the legaliser still pulls a chain
+       apart (a channel-3 branch 100 ps late after repair in run grt-12),
+       and legalising after each round of balancing (run cts-14) moved the
+       target up by 70 ps, so it was not kept.
      - runs grt-9, grt-12 and cts-14 (``4_cts_balance.rpt``,
        ``report_clock_latency``)
    * - C3
