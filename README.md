@@ -67,8 +67,10 @@ The design is not signed off. What is closed and what is open:
   flow). The hand-off view scripts and their read-back are written; the
   read-back has so far run only on a scratch database.
 * The layout review's findings C1 to C8 stand in doc/design_review.rst,
-  each with its runs (runs/closure.rst). C2, C3, C5 and C6 are fixed: the
-  clock tree's delay cells sit on their branches, the scan chains are
+  each with its runs (runs/closure.rst). C3, C5 and C6 are fixed and C2
+  in part: the clock tree's delay cells sit on their branches (one branch
+  still comes 100 ps late where the legaliser pulls its chain apart), the
+  scan chains are
   ordered by leaf clock net after the tree (hold repair at the tree adds
   703 cells, where it added about 6,400), the APB read of the PF registers
   is registered and the constant station registers are gone. C4 is in:
