@@ -381,10 +381,25 @@ was stopped. What its reports had given by then:
      - +1,624.2
      - -8.8 (3 paths)
      - 
+   * - ``func`` FF
+     - +166.9
+     - -21.4 (5 paths)
+     - 
+   * - ``shift`` FF
+     - +1,692.6
+     - -21.4 (5 paths)
+     - 
 
 The setup paths are those of the route stage's report above, so the
 flow's extraction and sign-off's agree on this database. The three hold
 misses are the same in both modes: ``scan_in[3]`` into
 ``g_channel[2].g_bank[0].bank.access_keep[28]_reg`` (the port's budget),
 and two internal paths of 1.3 and 1.2 ps. Signoff-2 had -62.9 ps of hold
-at SS in ``shift``. The FF corner had not reported in either mode.
+at SS in ``shift``. At FF the five hold misses (-21.4 to -11.9 ps) all end
+on PF registers (``pf_regs.g_pf[*].g_register[*].register_value``), whose
+gated branches come late, as C2 leaves open. Signoff-2 had -13.6 ps at FF.
+The run's other checks of the timing group had not reported.
+
+Run gatesim-1 is ``signoff run --only gatesim -j 2`` on the same database:
+``PASS gatesim 24 of 24 items passed, 1742 s``. Its latency runs on the
+synthesised and the final netlist are in runs/latency.rst.

@@ -469,18 +469,18 @@ routing.rst and closure.rst.
      - 12,255
      - 7 min
    * - signoff-3
-     - final-2 database, ``signoff run --only timing -j 12``; stopped before its verdict, SS and TT only
+     - final-2 database, ``signoff run --only timing -j 12``; stopped before its verdict, corner reports only
      - sign-off timing, partial
      - -59.4 (SS, func)
      - 
-     - -7.8 (SS func), -7.4 (SS shift), -8.8 (TT)
+     - -21.4 (FF), -7.8 (SS func), -7.4 (SS shift)
      - 
      - 
      - 74,817
      - 12,255
      - 16 min a corner and mode
    * - gatesim-1
-     - final-2 database, ``signoff run --only gatesim -j 2``; latency runs on both netlists read before its verdict
+     - final-2 database, ``signoff run --only gatesim -j 2``: PASS, 24 of 24 items
      - netlist simulation
      - 
      - 
@@ -489,4 +489,4 @@ routing.rst and closure.rst.
      - 
      - 
      - 
-     - 
+     - 29 min
