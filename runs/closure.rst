@@ -356,7 +356,7 @@ off): fill, extraction, netlist and stream in 7 min. On it:
 Run signoff-3 is ``signoff run signoff/simeulue_cse.toml --only timing -j
 12`` on that database. Each corner and mode takes 8 to 16 min in its timer,
 and the run had not reached its verdict when the work was handed in, so it
-was stopped. What its reports had given by then:
+was stopped. What its reports and verdict lines had given by then:
 
 .. list-table::
    :header-rows: 1
@@ -366,28 +366,28 @@ was stopped. What its reports had given by then:
      - hold (ps)
      - slew over 320 ps
    * - ``func`` SS
-     - -59.4 (5 paths below zero, down to -41.8)
-     - -7.8 (3 paths)
+     - -59.4 (57 endpoints, -1.04 ns)
+     - -7.8 (3 endpoints)
      - 10 pins, worst 354.6 ps
    * - ``func`` TT
      - +565.7
-     - -8.8 (3 paths)
+     - -8.8 (3 endpoints)
      - none
    * - ``shift`` SS
      - +1,503.6
-     - -7.4 (3 paths)
+     - -7.4 (3 endpoints)
      - 
    * - ``shift`` TT
      - +1,624.2
-     - -8.8 (3 paths)
+     - -8.8 (3 endpoints)
      - 
    * - ``func`` FF
      - +166.9
-     - -21.4 (5 paths)
+     - -21.4 (68 endpoints, -0.38 ns)
      - 
    * - ``shift`` FF
      - +1,692.6
-     - -21.4 (5 paths)
+     - -21.4 (69 endpoints, -0.38 ns)
      - 
 
 The setup paths are those of the route stage's report above, so the
@@ -395,10 +395,19 @@ flow's extraction and sign-off's agree on this database. The three hold
 misses are the same in both modes: ``scan_in[3]`` into
 ``g_channel[2].g_bank[0].bank.access_keep[28]_reg`` (the port's budget),
 and two internal paths of 1.3 and 1.2 ps. Signoff-2 had -62.9 ps of hold
-at SS in ``shift``. At FF the five hold misses (-21.4 to -11.9 ps) all end
-on PF registers (``pf_regs.g_pf[*].g_register[*].register_value``), whose
-gated branches come late, as C2 leaves open. Signoff-2 had -13.6 ps at FF.
-The run's other checks of the timing group had not reported.
+at SS in ``shift``. At FF the five worst of the 68 hold misses (-21.4 to
+-11.9 ps) all end on PF registers
+(``pf_regs.g_pf[*].g_register[*].register_value``), whose gated branches
+come late, as C2 leaves open. Signoff-2 had -13.6 ps at FF on 60
+endpoints. The run's verdict lines, as far as they came::
+
+    OPEN  electrical   11 of 13 items passed, 2362 s
+    PASS  parasitics   3 of 3 items passed, 2365 s
+    OPEN  slack        29 of 36 items passed, 2368 s
+    PASS  corners      11 of 11 items passed, 2368 s
+
+``electrical`` fails only on slew (10 pins at SS in each mode); the
+``scan_out`` ports that signoff-2 reported now pass.
 
 Run gatesim-1 is ``signoff run --only gatesim -j 2`` on the same database:
 ``PASS gatesim 24 of 24 items passed, 1742 s``. Its latency runs on the

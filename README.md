@@ -33,8 +33,8 @@ from the macros.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -10.3 ps at global route (run grt-14) and -59.4 ps (5 paths below zero) in sign-off's timer on the complete route (run signoff-3, stopped before its verdict) | open |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func and -62.9 ps at SS in shift (run signoff-2); current flow +1.0 ps at global route with 3,598 hold cells (run grt-14), and in sign-off's timer on the complete route -21.4 ps at FF (five paths into PF registers) and -7.8 ps (func) and -7.4 ps (shift) at SS (run signoff-3, stopped before its verdict) | open |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 25 ps setup uncertainty | setup -87.7 ps (67 endpoints, TNS -1.52 ns) on the first-pass route, extracted (run signoff-2); current flow -10.3 ps at global route (run grt-14) and -59.4 ps (57 endpoints, TNS -1.04 ns) in sign-off's timer on the complete route (run signoff-3, stopped before its verdict) | open |
+| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -13.6 ps at FF in func and -62.9 ps at SS in shift (run signoff-2); current flow +1.0 ps at global route with 3,598 hold cells (run grt-14), and in sign-off's timer on the complete route -21.4 ps at FF (68 endpoints, the worst into PF registers) and -7.8 ps (func) and -7.4 ps (shift) at SS (run signoff-3, stopped before its verdict) | open |
 | clock tree | registers at ports within 5% of the period or 30 ps of the mean arrival; clock slew 60 ps | port skew 34.6 ps at SS against the 50 ps limit (run signoff-2); clock slew 63.3 ps at TT on 14 of 16,171 clock pins (run signoff-2) | open |
 | routing | no overflow, M1 to M7 for signals, a route to the router's end without markers | no global-route overflow with 0.25 of M4 and 0.2 of M6 held back (run grt-14); the router ends with no marker in 36 min, 21,555 markers after pass 0 and 0 after pass 6 (run route-7, runs/closure.rst); DRC and LVS of sign-off not yet run on it | open |
 | latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL of commit b42ece4 (run function-1) and on the synthesised and final netlists of run final-2 from four start states each (run gatesim-1), runs/latency.rst | met on the routed database of the current flow, not yet on a released one |
@@ -87,10 +87,10 @@ The design is not signed off. What is closed and what is open:
   earlier flow) stalled for hours in the PF register file's clock-gate
   squares. Sign-off's routing, DRC and LVS have not yet judged it.
 * Open, timing: on the complete route (run final-2) sign-off's timer gave
-  setup -59.4 ps at SS (five paths into `apb_regs.command_rdata` and the
-  completion line, all across the hub) and hold -21.4 ps at FF (five
-  paths into PF registers, whose gated branches come late) and -7.8 ps at
-  SS, before the run was stopped without its verdict (run signoff-3). The
+  setup -59.4 ps at SS (57 endpoints, the worst into
+  `apb_regs.command_rdata` and the completion line, across the hub) and
+  hold -21.4 ps at FF (68 endpoints, the worst into PF registers, whose
+  gated branches come late) and -7.8 ps at SS, before the run was stopped without its verdict (run signoff-3). The
   netlist simulations pass on both netlists of that database (run
   gatesim-1). The ECO round (`flow/lib/eco.tcl`, `eco(enabled)` 0) has
   never run; it and a register stage on the APB template read are the next
