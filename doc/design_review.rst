@@ -287,8 +287,9 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
      - medium
      - A register stage on the PF register read in ``cse_apb_regs``, one
        more APB wait state (interface, changes after the freeze).
-     - run function-1 (bench, coverage, mutants), sign-off of the next
-       routed database
+     - run function-1 (bench, coverage, mutants); run signoff-3 (partial),
+       where no PF register read is among the five worst setup paths and
+       the APB read of a template word is now the worst (-59.4 ps)
    * - C6
      - ``bank_op_a_ret`` and ``bank_op_b_rmw`` are listed as retimed, but
        their D input is a constant 1. They carry no information.
