@@ -120,13 +120,13 @@ $(BUILD)/objects/cts.stamp: FORCE $(BUILD)/3_place.odb
 	$(call stamp,$@,design libraries routing place layout cts,$(FLOW_LIB)/cts.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/3_place.odb $(LAYOUT_SDC))
 
 $(BUILD)/objects/grt.stamp: FORCE $(BUILD)/4_cts.odb
-	$(call stamp,$@,design libraries routing place layout cts route,$(FLOW_LIB)/global_route.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/4_cts.odb $(LAYOUT_SDC))
+	$(call stamp,$@,design libraries routing place layout cts route legalise,$(FLOW_LIB)/global_route.tcl $(FLOW_LIB)/legalise.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/4_cts.odb $(LAYOUT_SDC))
 
 $(BUILD)/objects/route.stamp: FORCE $(BUILD)/5_1_grt.odb
 	$(call stamp,$@,design libraries routing layout route droute,$(FLOW_LIB)/detail_route.tcl $(STAGE_TCL) $(BUILD)/5_1_grt.odb $(LAYOUT_SDC))
 
 $(BUILD)/objects/eco.stamp: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$@,design libraries routing layout route droute eco,$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(LAYOUT_SDC))
+	$(call stamp,$@,design libraries routing place layout route droute eco legalise,$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/legalise.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(LAYOUT_SDC))
 
 $(BUILD)/objects/final.stamp: FORCE $(BUILD)/5_3_eco.odb
 	$(call stamp,$@,design libraries routing layout route fill,$(FLOW_LIB)/final.tcl $(STAGE_TCL) $(BUILD)/5_3_eco.odb $(LAYOUT_SDC))

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] legalise.tcl]
 
 # One ECO round on the routed database: round 1 starts from the detailed
 # route and its extraction, each later round from the round before. A round
@@ -57,9 +57,15 @@ puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps (new nets 
 legalise_changed $masters
 global_connect
 
-# wires of the touched nets
-# The incremental route only sees nets whose pins changed, so every net on
-# a new, moved or resized cell loses its wires and is routed again.
+# wires
+# Every net on a new, moved or resized cell is touched: the incremental
+# global route gives it new guides. The detailed route then starts from
+# the guides alone, with every signal and clock wire taken off
+# (eco(reroute) all). A route that kept the untouched nets' wires stopped
+# with DRT-1231 (a pin without access point) on scan enable pins of flops
+# that the round had not touched, twice in one round, and a restart in the
+# same session stalled at 3,315 markers (run eco-2). With no wires left the
+# router computes access for every pin, as in the detailed route stage.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -70,47 +76,38 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-dict for {name net} $touched {
+switch -- $eco(reroute) {
+    all {
+        set stripped {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            lappend stripped $net
+        }
+    }
+    touched {
+        set stripped [dict values $touched]
+    }
+    default {
+        error "eco(reroute) is $eco(reroute); it must be all or touched"
+    }
+}
+set destroyed 0
+foreach net $stripped {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "eco round $round: [dict size $touched] nets routed again"
+puts "eco round $round: [dict size $touched] nets touched, wires of $destroyed nets taken off (eco(reroute) $eco(reroute))"
 global_route -end_incremental
 
 # detailed route
-# The router can stop with DRT-1231, a pin without an access point, on a net
-# that the round did not touch, next to a cell that it placed (the first
-# round on run route-8 stopped so on a scan enable pin after 14 min). The
-# net of each such pin loses its wires too and the route starts again, up
-# to eco(access_retries) times.
 set start [clock seconds]
-set retries 0
-# The error carries only its number, so the router's messages are kept
-# (tee keeps them when the command fails, and the log file may not yet hold
-# them).
-while {[catch {tee -variable messages [list detailed_route -output_drc $build/reports/5_3_eco_${round}_drc.rpt \
-        -droute_end_iter $droute(end_iteration) -verbose 1]} error]} {
-    if {![info exists messages] || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
-        error "eco round $round: detailed route stopped: $error"
-    }
-    if {[incr retries] > $eco(access_retries)} {
-        error "eco round $round: detailed route stopped on pin $pin after $eco(access_retries) retries"
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco round $round: no instance for the pin $pin that has no access point"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco round $round: $pin has no access point; net [$net getName] loses its wires, route again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco round $round: detailed route [expr {[clock seconds] - $start}] s, $retries restarts"
+detailed_route -output_drc $build/reports/5_3_eco_${round}_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $droute(end_iteration) -verbose 1
+puts "eco round $round: detailed route [expr {[clock seconds] - $start}] s"
 set violations [detailed_route_num_drvs]
 record_check drc [expr {$violations == 0}] "$violations violations after the ECO route of round $round"
 global_connect

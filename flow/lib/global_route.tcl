@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] legalise.tcl]
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1

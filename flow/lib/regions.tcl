@@ -36,35 +36,3 @@ proc join_regions {} {
     }
     puts "join_regions: $joined cells joined a region"
 }
-
-# Master of every cell, by name, for legalise_changed.
-proc cell_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Legalises the cells that repair added or resized since cell_masters gave
-# MASTERS: the others are locked meanwhile, so that only those move. With
-# every cell free, legalisation inside an incremental global route moved
-# most of the 65,000 cells a little and the route then stopped on a wrapped
-# edge usage (GRT-0229, runs/routing.rst). Returns the number locked.
-proc legalise_changed {masters} {
-    join_regions
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    return [llength $locked]
-}

@@ -119,6 +119,12 @@ set layout(hold_cells) {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75
 set layout(port_gate) {AND2x2_ASAP7_75t_R A B Y}
 set layout(port_buffer) {BUFx2_ASAP7_75t_R A Y}
 
+# legalisation after repair
+# Locked cells within each radius (um) of a cell that the legaliser finds
+# no room for are set free for the next try (legalise_changed in
+# flow/lib/legalise.tcl), in the global-route repair and the ECO rounds.
+set legalise(free_radius) {10 30}
+
 # clock tree
 # The SRAMs' clock pins come off the tree builder's macro tree and join the
 # register tree's leaves. Clock wires are estimated on M5, where the tree is
@@ -187,10 +193,13 @@ foreach flavour {L R} {
 # the rerouted nets, then hold in both modes. The first round on final-2's
 # route (run eco-1) ended at -67.7 ps of setup on one path, where a hold
 # cell drove a long wire that it had been repaired without, and -13.8 ps of
-# hold, so a second round repairs on the first round's extraction.
+# hold, so a second round repairs on the first round's extraction. Each
+# round routes again from the guides with every wire taken off (reroute
+# all, see flow/lib/eco.tcl), which moves slack on untouched paths by a few
+# ps, so the hold margin is 8 ps rather than the 5 of repair before routing.
 set eco(enabled) 1
 set eco(rounds) 2
 set eco(setup_margin) 10
-set eco(hold_margin) 5
-set eco(access_retries) 3
+set eco(hold_margin) 8
+set eco(reroute) all
 set eco(hold_buffer_percent) 5

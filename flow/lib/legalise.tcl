@@ -1,0 +1,89 @@
+# Legalisation of the cells that repair changed, for the global-route repair
+# and the ECO rounds
+
+source [file join [file dirname [info script]] regions.tcl]
+
+# Master of every cell, by name, for legalise_changed.
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Legalises the cells that repair added or resized since cell_masters gave
+# MASTERS: the others are locked meanwhile, so that only those move. With
+# every cell free, legalisation inside an incremental global route moved
+# most of the 65,000 cells a little and the route then stopped on a wrapped
+# edge usage (GRT-0229, runs/routing.rst). With the others locked, the
+# legaliser can find no room for a changed cell in a crowded spot of its
+# region: a resized flop in channel 0 stopped the global-route repair of
+# run empty-1 with DPL-0017, and a hold cell the first ECO round of run
+# eco-3 with DPL-0036. The locked cells within legalise(free_radius) um of
+# each cell that the legaliser names are then set free and it tries again,
+# with each radius in turn. Returns the number locked at the first try.
+proc legalise_changed {masters} {
+    global legalise
+    join_regions
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set radii $legalise(free_radius)
+    set attempt 0
+    while {[catch {tee -variable messages {detailed_placement}} error]} {
+        set failed [dict create]
+        if {[info exists messages]} {
+            foreach {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $messages] {
+                dict set failed $name 1
+            }
+            foreach {- name} [regexp -all -inline -line {DPL-0017\] cannot place instance (\S+)\.\s*$} $messages] {
+                dict set failed $name 1
+            }
+        }
+        if {![dict size $failed]} {
+            error "legalise_changed: detailed placement stopped and named no cell: $error"
+        }
+        if {$attempt >= [llength $radii]} {
+            error "legalise_changed: [dict size $failed] cells still unplaced with every cell within [lindex $radii end] um free: $error"
+        }
+        set radius [expr {round([lindex $radii $attempt] * [$block getDbUnitsPerMicron])}]
+        set boxes {}
+        foreach name [dict keys $failed] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "legalise_changed: the legaliser names $name, which is no cell"
+            }
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+                [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+        }
+        set freed 0
+        foreach inst $locked {
+            if {[$inst getPlacementStatus] ne "LOCKED"} continue
+            lassign [$inst getLocation] x y
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                    break
+                }
+            }
+        }
+        puts "legalise_changed: [dict size $failed] cells without room; $freed locked cells within [lindex $radii $attempt] um set free"
+        incr attempt
+        unset -nocomplain messages
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $locked]
+}
