@@ -20,9 +20,13 @@ proc cell_masters {} {
 # legaliser can find no room for a changed cell in a crowded spot of its
 # region: a resized flop in channel 0 stopped the global-route repair of
 # run empty-1 with DPL-0017, and a hold cell the first ECO round of run
-# eco-3 with DPL-0036. The locked cells within legalise(free_radius) um of
-# each cell that the legaliser names are then set free and it tries again,
-# with each radius in turn. Returns the number locked at the first try.
+# eco-3 with DPL-0036. Each retry in legalise(retries) is a radius and a
+# largest move, in um: the locked cells within the radius of each cell that
+# the legaliser names are set free, and the legaliser may move cells that
+# far (0 keeps its default of 500 sites and 100 rows). The hold cell of
+# eco-3 found no site with 6 cells set free within 30 um, so it stood where
+# few cells are, and only a longer move can place it. Returns the number
+# locked at the first try.
 proc legalise_changed {masters} {
     global legalise
     join_regions
@@ -36,9 +40,10 @@ proc legalise_changed {masters} {
             lappend locked $inst
         }
     }
-    set radii $legalise(free_radius)
+    set retries $legalise(retries)
     set attempt 0
-    while {[catch {tee -variable messages {detailed_placement}} error]} {
+    set command detailed_placement
+    while {[catch {tee -variable messages $command} error]} {
         set failed [dict create]
         if {[info exists messages]} {
             foreach {- name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $messages] {
@@ -51,17 +56,23 @@ proc legalise_changed {masters} {
         if {![dict size $failed]} {
             error "legalise_changed: detailed placement stopped and named no cell: $error"
         }
-        if {$attempt >= [llength $radii]} {
-            error "legalise_changed: [dict size $failed] cells still unplaced with every cell within [lindex $radii end] um free: $error"
+        if {$attempt >= [llength $retries]} {
+            error "legalise_changed: [dict size $failed] cells still unplaced after [llength $retries] retries: $error"
         }
-        set radius [expr {round([lindex $radii $attempt] * [$block getDbUnitsPerMicron])}]
+        lassign [lindex $retries $attempt] radius_um move
+        set radius [expr {round($radius_um * [$block getDbUnitsPerMicron])}]
         set boxes {}
+        set where {}
         foreach name [dict keys $failed] {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 error "legalise_changed: the legaliser names $name, which is no cell"
             }
             set box [$inst getBBox]
+            if {[llength $where] < 5} {
+                lappend where [format "%s at (%.1f, %.1f)" $name [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+                    [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+            }
             lappend boxes [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
                 [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
         }
@@ -78,7 +89,9 @@ proc legalise_changed {masters} {
                 }
             }
         }
-        puts "legalise_changed: [dict size $failed] cells without room; $freed locked cells within [lindex $radii $attempt] um set free"
+        set command [expr {$move > 0 ? [list detailed_placement -max_displacement $move] : "detailed_placement"}]
+        puts "legalise_changed: no room for [join $where {, }]"
+        puts "legalise_changed: [dict size $failed] cells without room; $freed locked cells within $radius_um um set free, then $command"
         incr attempt
         unset -nocomplain messages
     }

@@ -120,10 +120,11 @@ set layout(port_gate) {AND2x2_ASAP7_75t_R A B Y}
 set layout(port_buffer) {BUFx2_ASAP7_75t_R A Y}
 
 # legalisation after repair
-# Locked cells within each radius (um) of a cell that the legaliser finds
-# no room for are set free for the next try (legalise_changed in
+# Each retry, when the legaliser finds no room for a changed cell: the
+# locked cells within a radius (um) of it are set free, and cells may move
+# up to a distance (um, 0 for the legaliser's default) (legalise_changed in
 # flow/lib/legalise.tcl), in the global-route repair and the ECO rounds.
-set legalise(free_radius) {10 30}
+set legalise(retries) {{10 0} {30 0} {30 200}}
 
 # clock tree
 # The SRAMs' clock pins come off the tree builder's macro tree and join the
