@@ -707,3 +707,58 @@ written. The restart is not a fix: the cells that the round places next to
 existing flops take their pins' access, and that is what the ECO round has
 to avoid (legalising the new cells with room kept around existing pins, or
 a new session for the router) before the rounds can run inside ``make``.
+
+ECO route from the guides and legalisation retries, runs empty-1, grt-16, route-9, eco-3 and eco-4
+---------------------------------------------------------------------------------------------------
+
+Run empty-1 is ``make build/simeulue_cse/5_2_route.spef`` in a fresh clone
+of commit 673e3f9 with an empty build folder (8 threads, the router at
+12). Stage times from the logs: synthesis 2 min, synthesis report 0.5,
+floorplan 5, global placement 6.5, scan 1, detailed placement 3, clock tree
+22.5 (run cts-17, the first with commit 2932018: 237 hold cells, hold
+-13.7 ps at FF). The global-route repair then stopped 32 min in, in
+legalisation::
+
+    [ERROR DPL-0017] cannot place instance g_channel\[0\].g_bank\[2\].bank.access_addr\[10\]_reg.
+
+with every unchanged cell locked. Commit 5b0376b adds retries to
+``legalise_changed`` (now in ``flow/lib/legalise.tcl``): the locked cells
+within a radius of each cell that the legaliser names are set free and it
+tries again. Run grt-16 is the same clone at 5b0376b, ``make -o
+build/simeulue_cse/4_cts.odb`` (the clock tree kept, since the stages before
+the global route do not use the moved procedures): global route 6 min,
+repair 23 min; the first retry freed 1,191 cells within 10 um and placed
+all 840 changed cells (largest move 62.2 um); no overflow; setup -13.1 ps,
+hold -32.9 ps (hold repair gave up with RSZ-0064 after 1 buffer, as in
+grt-15), 78,309 cells.
+
+Run route-9 (same clone, 40 min at 12 threads) ended with 0 markers after
+pass 6 (21,698, 2,597, 1,511, 40, 4, 4 and 0 after passes 0 to 6); on the
+router's extraction setup -63.1 ps and hold -45.3 ps.
+
+Commit 5b0376b also changes the ECO round: after repair every signal and
+clock wire is taken off and the detailed route starts from the guides
+(``eco(reroute) all``), so that the router computes access for every pin
+as in the route stage, instead of stopping with DRT-1231 on pins of
+untouched nets (run eco-2). Run eco-3 tried this on route-8 at 6 threads:
+repair took setup from -51.4 to +10.4 ps and hold from -19.1 to +8.0 ps
+before routing, and legalisation stopped with DPL-0036 on one hold cell,
+``hold27310`` at (104.7, 1.8) um, near the south edge, with only 6 locked
+cells within 30 um. Commit 1de19e9 lets the last retry move cells up to
+200 um, which placed it; 1,437 nets were touched and the wires of all
+79,894 nets taken off. Run eco-3 was then stopped in the router's pass 0,
+to leave the machine to route-9 and eco-4; it has no routed result.
+
+Run eco-4 is the ECO stage of ``make`` on route-9 at commit 1de19e9. Round
+1 repaired setup from -63.1 to +10.3 ps and hold from -45.3 to +8.0 ps
+(280 hold cells in the last pass), and legalisation stopped with DPL-0017
+on ``g_channel\[3\].g_bank\[3\].bank.raw_set\[6\]_reg`` at (229.2, 355.1)
+um. The first retry set 934 locked cells within 10 um free and called the
+legaliser again, which then ran on one thread for 3 h 40 min without
+printing a line and was stopped. So the retries are not a fix either: with
+many free cells in a crowded region the legaliser does not end. The
+resized flops that find no room (access_addr, raw_set) are bank registers
+in the channel regions; the next step is to keep repair from upsizing
+cells where the region has no room (or to legalise each such cell alone
+with a placement search of its own), and to bound each legaliser call in
+time so that a stall fails the stage instead of holding it.

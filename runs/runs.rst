@@ -578,3 +578,58 @@ routing.rst and closure.rst.
      - 
      - 
      - round 1 in 96 min (router 84 min); round 2 not ended at the time of writing
+   * - empty-1
+     - fresh clone of 673e3f9, empty build, ``make build/simeulue_cse/5_2_route.spef``
+     - synthesis to global-route repair
+     - 0.0 (cts-17)
+     - 0.0
+     - -13.7 (cts-17)
+     - 
+     - 
+     - 77,434
+     - 
+     - synthesis 2 min, floorplan 5, global placement 6.5, scan 1, detailed placement 3, clock tree 22.5; global-route repair stopped with DPL-0017 after 32 min
+   * - grt-16
+     - empty-1's clone at 5b0376b, ``make -o build/simeulue_cse/4_cts.odb`` (legalisation retries)
+     - global route
+     - -13.1
+     - -0.015
+     - -32.9
+     - 0
+     - 
+     - 78,309
+     - 
+     - global route 6 min, repair 23 min (8 threads)
+   * - route-9
+     - grt-16 database, ``make`` of the detailed route at 12 threads (commit 5b0376b)
+     - detailed route, passes 0 to 6
+     - -63.1 (router's extraction)
+     - -0.792
+     - -45.3
+     - 
+     - 21,698, 2,597, 1,511, 40, 4, 4 and 0 after passes 0 to 6
+     - 78,309
+     - 
+     - 40 min
+   * - eco-3
+     - route-8 database, ``flow/lib/eco.tcl`` of 1de19e9 at 6 threads (every wire taken off)
+     - ECO round 1, stopped by hand in the router's pass 0
+     - +10.4 before routing
+     - 
+     - +8.0 before routing
+     - 
+     - 
+     - 
+     - 
+     - repair and legalisation 25 min (third retry, 200 um move); no routed result
+   * - eco-4
+     - route-9 database, ``make`` of the ECO stage at 12 threads (commit 1de19e9)
+     - ECO round 1, stopped in legalisation
+     - +10.3 before routing
+     - 
+     - +8.0 before routing
+     - 
+     - 
+     - 
+     - 
+     - DPL-0017 on a resized flop; the first retry (934 cells free) ran 3 h 40 min on one thread without ending and was stopped

@@ -50,8 +50,9 @@ scan, outline, and on the complete route of final-2 every layout and logic
 check of sign-off (routing, DRC, LVS, rtl, equiv, IR, power). Open: clock
 slew at TT (now down to two register pins on a route), setup and hold
 (met on the flow's extraction after two ECO rounds run by hand on final-2,
-run eco-1; inside `make` the ECO router stops with DRT-1231 and, restarted,
-leaves 3,315 markers, run eco-2), a `make signoff` from an empty build, and
+run eco-1; inside `make` the ECO router stopped with DRT-1231, run eco-2,
+and with every wire taken off the legaliser of the ECO round stalled on
+route-9, run eco-4), a `make signoff` from an empty build, and
 release 1.0. Details,
 with their runs, are in runs/status.rst; each open item has its row in
 signoff/pending.
