@@ -154,8 +154,16 @@ $(BUILD)/3_place.odb: $(BUILD)/objects/place.stamp
 $(BUILD)/4_cts.odb: $(BUILD)/objects/cts.stamp
 	$(OPENROAD) -log $(BUILD)/logs/4_cts.log $(FLOW_LIB)/cts.tcl
 
+# The two stages that legalise repaired cells run under a time limit: a
+# legaliser call that finds no room can run for hours without ending (run
+# eco-4 stopped by hand after 3 h 40 min), and a stage over its limit
+# fails. Each limit is about three times the stage's longest run.
+GRT_LIMIT := 90m
+ECO_ROUND_LIMIT := 180m
+
 $(BUILD)/5_1_grt.odb: $(BUILD)/objects/grt.stamp
-	$(OPENROAD) -log $(BUILD)/logs/5_1_grt.log $(FLOW_LIB)/global_route.tcl
+	timeout $(GRT_LIMIT) $(OPENROAD) -log $(BUILD)/logs/5_1_grt.log $(FLOW_LIB)/global_route.tcl || \
+	  { status=$$?; echo "error: global route failed (status $$status, 124 is over $(GRT_LIMIT))"; exit 1; }
 
 # Detailed routing is the longest stage and runs alone, so it takes most
 # of the machine. Its result depends on the thread count, which is pinned.
@@ -174,7 +182,8 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/objects/eco.stamp
 	rounds=$$($(SETTINGS) eco | awk '$$1 == "eco(rounds)" {print $$2}'); \
 	test -n "$$rounds" || { echo "error: eco(rounds) is not set"; exit 1; }; \
 	for round in $$(seq 1 $$rounds); do \
-	  FLOW_ECO_ROUND=$$round $(OPENROAD) -log $(BUILD)/logs/5_3_eco_$$round.log $(FLOW_LIB)/eco.tcl || exit 1; \
+	  FLOW_ECO_ROUND=$$round timeout $(ECO_ROUND_LIMIT) $(OPENROAD) -log $(BUILD)/logs/5_3_eco_$$round.log $(FLOW_LIB)/eco.tcl || \
+	    { status=$$?; echo "error: ECO round $$round failed (status $$status, 124 is over $(ECO_ROUND_LIMIT))"; exit 1; }; \
 	done; \
 	cp $(BUILD)/5_3_eco_$$rounds.odb $@
 

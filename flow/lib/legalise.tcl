@@ -25,8 +25,13 @@ proc cell_masters {} {
 # the legaliser names are set free, and the legaliser may move cells that
 # far (0 keeps its default of 500 sites and 100 rows). The hold cell of
 # eco-3 found no site with 6 cells set free within 30 um, so it stood where
-# few cells are, and only a longer move can place it. Returns the number
-# locked at the first try.
+# few cells are, and only a longer move can place it.
+# A resized cell that the legaliser names goes back to the master it had
+# before repair, without using a retry: it fitted there with that master.
+# In run eco-4 a bank flop that repair had upsized found no room in its
+# full channel region, and the first retry, with 934 cells set free around
+# it, ran 3 h 40 min without ending. Returns the number locked at the first
+# try.
 proc legalise_changed {masters} {
     global legalise
     join_regions
@@ -42,6 +47,7 @@ proc legalise_changed {masters} {
     }
     set retries $legalise(retries)
     set attempt 0
+    set legalise_reverted 0
     set command detailed_placement
     while {[catch {tee -variable messages $command} error]} {
         set failed [dict create]
@@ -55,6 +61,27 @@ proc legalise_changed {masters} {
         }
         if {![dict size $failed]} {
             error "legalise_changed: detailed placement stopped and named no cell: $error"
+        }
+        set reverted {}
+        foreach name [dict keys $failed] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![dict exists $masters $name]} continue
+            set old [dict get $masters $name]
+            if {$old eq [[$inst getMaster] getName]} continue
+            set master [[ord::get_db] findMaster $old]
+            if {$master eq "NULL" || ![$inst swapMaster $master]} {
+                error "legalise_changed: $name cannot go back to $old"
+            }
+            lappend reverted "$name to $old"
+            dict unset failed $name
+        }
+        if {[llength $reverted]} {
+            puts "legalise_changed: [llength $reverted] resized cells without room back to their old master: [join [lrange $reverted 0 4] {, }]"
+            incr legalise_reverted [llength $reverted]
+            if {![dict size $failed]} {
+                unset -nocomplain messages
+                continue
+            }
         }
         if {$attempt >= [llength $retries]} {
             error "legalise_changed: [dict size $failed] cells still unplaced after [llength $retries] retries: $error"
@@ -98,5 +125,6 @@ proc legalise_changed {masters} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    puts "legalise_changed: [llength $locked] cells locked, $attempt retries, $legalise_reverted resized cells back to their old master"
     return [llength $locked]
 }
