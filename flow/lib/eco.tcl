@@ -72,10 +72,17 @@ set masters [cell_masters]
 # The nets that repair makes have no parasitics until they are routed and
 # extracted, so a hold cell may not take a path's setup slack below the
 # setup margin, and the next round repairs what the new wires change.
+# Setup repair swaps no pins and clones no gates: on the extraction of
+# round 2 of run eco-5, four pin swaps took the worst path from -47.5 to
+# -7.9 ps in repair's own timing (run probe-1), yet after the route the
+# same path, with the same cells, was back at -47.5 ps. Without them repair
+# reaches -17.0 ps on that database (runs probe-1 and eco-7); no routed
+# round has yet been made without them.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns)
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns) \
+    -skip_pin_swap -skip_gate_cloning
 repair_hold $eco(hold_margin) $eco(hold_buffer_percent) $eco(setup_margin)
 puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps (new nets without wires)" $round \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -93,7 +100,16 @@ global_connect
 # with DRT-1231 (a pin without access point) on scan enable pins of flops
 # that the round had not touched, twice in one round, and a restart in the
 # same session stalled at 3,315 markers (run eco-2). With no wires left the
-# router computes access for every pin, as in the detailed route stage.
+# router computes access for every pin, as in the detailed route stage,
+# but every path then gets new wires. (After the two rounds of run eco-5
+# the worst setup was -41.1 and -47.5 ps where repair had left +10.4 and
+# +10.1 ps; run probe-1 traced most of that to pin swaps, see the repair
+# above.) eco(reroute) near takes off, besides the touched nets, the
+# wires of every net on a cell within about eco(reroute_radius) um of a
+# changed cell, so that the router has room to reach the pins around the
+# changes while the rest of the wires stay. With a radius of 5 um it still
+# stopped with DRT-1231, in the router's pass 2, on the scan input of a
+# flop (run eco-7), so the rounds keep reroute all.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -115,8 +131,44 @@ switch -- $eco(reroute) {
     touched {
         set stripped [dict values $touched]
     }
+    near {
+        # the touched nets and every net on a cell within
+        # eco(reroute_radius) um of a changed cell, found through bins of
+        # that size
+        set stripped [dict values $touched]
+        set bin [expr {max(1, round($eco(reroute_radius) * [$block getDbUnitsPerMicron]))}]
+        set near_bins [dict create]
+        set near_nets [dict create]
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+            set box [$inst getBBox]
+            for {set bx [expr {[$box xMin] / $bin - 1}]} {$bx <= [$box xMax] / $bin + 1} {incr bx} {
+                for {set by [expr {[$box yMin] / $bin - 1}]} {$by <= [$box yMax] / $bin + 1} {incr by} {
+                    dict set near_bins $bx,$by 1
+                }
+            }
+        }
+        set near_cells 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+            if {![dict exists $near_bins $x,$y]} continue
+            incr near_cells
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[dict exists $touched [$net getName]] || [dict exists $near_nets [$net getName]]} continue
+                dict set near_nets [$net getName] 1
+                lappend stripped $net
+            }
+        }
+        puts "eco round $round: $near_cells cells within about $eco(reroute_radius) um of a changed cell, [dict size $near_nets] more nets on them"
+    }
     default {
-        error "eco(reroute) is $eco(reroute); it must be all or touched"
+        error "eco(reroute) is $eco(reroute); it must be all, touched or near"
     }
 }
 set destroyed 0

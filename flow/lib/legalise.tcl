@@ -28,9 +28,11 @@ proc cell_masters {} {
 # few cells are, and only a longer move can place it.
 # A resized cell that the legaliser names goes back to the master it had
 # before repair, without using a retry: it fitted there with that master.
-# In run eco-4 a bank flop that repair had upsized found no room in its
-# full channel region, and the first retry, with 934 cells set free around
-# it, ran 3 h 40 min without ending. Returns the number locked at the first
+# The cell that DPL-0017 names need not be one that repair changed: when a
+# cell of a region finds no site, the legaliser places the whole region
+# again from its edges and names the cell that it cannot place then (run
+# grt-17, an unchanged bank flop). The ECO rounds therefore drop the
+# regions first (flow/lib/eco.tcl). Returns the number locked at the first
 # try.
 proc legalise_changed {masters} {
     global legalise

@@ -196,11 +196,15 @@ foreach flavour {L R} {
 # cell drove a long wire that it had been repaired without, and -13.8 ps of
 # hold, so a second round repairs on the first round's extraction. Each
 # round routes again from the guides with every wire taken off (reroute
-# all, see flow/lib/eco.tcl), which moves slack on untouched paths by a few
-# ps, so the hold margin is 8 ps rather than the 5 of repair before routing.
+# all, see flow/lib/eco.tcl), so the hold margin is 8 ps rather than the 5
+# of repair before routing. In run eco-5 the routed rounds ended 50 to 60
+# ps below the setup that repair counted, mostly from pin swaps (run
+# probe-1, flow/lib/eco.tcl); reroute near keeps the wires away from the
+# changed cells (radius in um).
 set eco(enabled) 1
 set eco(rounds) 2
 set eco(setup_margin) 10
 set eco(hold_margin) 8
 set eco(reroute) all
+set eco(reroute_radius) 5
 set eco(hold_buffer_percent) 5
