@@ -311,17 +311,20 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        on this machine (global route 31 min, the router over 5 h, sign-off
        2 h 43 min at six jobs).
      - medium
-     - Open. Stage wall times are now in the runs table. With C2 to C4
-       the router ends in 36 to 47 min (runs route-7, route-8), and
-       global-route repair takes 22 to 25 min. The clock tree with leaf
-       clusters takes 30 min, each ECO round 35 to 55 min (more when the
-       router must restart on DRT-1231), and a sign-off run without the
-       function group 2 h 16 min at six jobs (run signoff-4). ``make
-       signoff`` from an empty build has not been timed.
+     - Open. Stage wall times are in the runs table. From an empty build
+       the stages to the routed database take 1 h 49 min (run empty-2:
+       clock tree 19 min, global route and repair 21, detailed route 53),
+       each ECO round that takes every wire off 56 to 58 min (run eco-5),
+       the final stage, stream and picture 12 min, and a sign-off run
+       without the function group 2 h 16 min at six jobs (run signoff-4).
+       ``make signoff`` from an empty build has not been timed to its end.
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.
      - low
      - None yet. SLVT goes only on paths that a report shows to need it,
        in the ECO round, with ``scripts/check_slvt.py`` holding the cap.
+       Allowing SLVT after an LVT repair in the same session changed two
+       cells and not the worst path, which misses by clock skew (run
+       probe-1); SLVT allowed from the first repair has not been tried.
      - ``scripts/check_slvt.py``

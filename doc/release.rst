@@ -99,14 +99,14 @@ Release 1.0 is not complete. These items are open.
    * - item
      - state
    * - routed database
-     - Detailed routing of the current flow has not yet run to its end. Run
-       route-6 was stopped in the router's pass 5 with 15 markers left, so
-       no final database and no views of the current flow exist.
+     - The flow routes to no marker from an empty build (run route-10),
+       and the ECO stage inside ``make`` routes its rounds to no marker
+       (run eco-5); the final database of run final-3 is its result.
    * - sign-off
-     - Run signoff-2, on the router's first pass of run final-1, gave
-       ``SIGNOFF FAIL`` with routing, drc, lvs, slack, clocks, electrical and
-       sdc open. The rtl check has since passed on the database of run
-       grt-5.
+     - Not signed off. On final-3 the clocks and electrical checks pass
+       and slack is open, setup -47.5 ps and hold -10.8 ps (run
+       signoff-6, three checks only); the last whole sign-off run is
+       signoff-4 on final-2.
    * - read-back
      - The read-back has not yet run on views of a routed database, so
        the clock insertion delay of the integration notes is not yet

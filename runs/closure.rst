@@ -762,3 +762,143 @@ in the channel regions; the next step is to keep repair from upsizing
 cells where the region has no room (or to legalise each such cell alone
 with a placement search of its own), and to bound each legaliser call in
 time so that a stall fails the stage instead of holding it.
+
+From an empty build through the ECO rounds, runs empty-2, grt-17, route-10, eco-5 to eco-7, final-3, probe-1 and signoff-6
+---------------------------------------------------------------------------------------------------------------------------
+
+Run empty-2 is ``make route`` from an empty build folder on a new checkout
+of commit 6345616 (8 threads, the router at 12). The files that the global
+route and the later stages read were committed as d0f2053 before the global
+route began, and as b63db83 (``flow/lib/eco.tcl``) before the ECO stage
+began, so each stage ran on the files of the commit named in its row of the
+runs table. Stage times from the databases' times: synthesis 2.4 min,
+synthesis report 0.4, floorplan 4.1, global placement 5.1, scan 0.8,
+detailed placement 3.1, clock tree 18.8 (hold -13.7 ps at FF), global route
+with repair 21.3 (run grt-17), detailed route with extraction 52.5 (run
+route-10, the router 49 min): 1 h 49 min from an empty folder to the
+routed database.
+
+Run grt-17: global route 350 s, no overflow; before repair setup -105.4 ps
+and hold -58.4 ps, after it -31.7 ps and -3.1 ps, 77,937 cells. Its
+legalisation stopped once, as in run empty-1, with DPL-0017 on
+``g_channel\[0\].g_bank\[2\].bank.access_addr\[10\]_reg``. That flop is not
+one that repair had changed: it kept its master, so it was locked, and the
+revert of commit d0f2053 had nothing to undo. Reading the legaliser's
+source explains the name: when one cell of a region finds no site in its
+window, the legaliser takes up every cell of that region and places them all
+again from the region's edges, and it then names the cell it cannot place
+in that pass, whichever that is. The retry (1,191 cells set free within
+10 um) then placed every cell. The record of run eco-4 above calls the
+flops that DPL-0017 named resized; whether they were was not recorded, and
+the name says nothing about which cell found no site.
+
+Run route-10 ended with no marker after pass 6 (22,174, 2,535, 1,591, 26,
+3, 3 and 0 after passes 0 to 6); on the router's extraction setup -68.8 ps
+(TNS -0.93 ns), hold -18.5 ps.
+
+Run eco-5 is the ECO stage of ``make signoff SIGNOFF_ARGS="-j 12"`` at
+commit b63db83 on route-10: each round drops the placement regions first
+(0 regions in round 2), so that legalisation has no region pass. Both
+rounds legalised at the first try.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before (setup, hold)
+     - repair
+     - after repair, new nets unwired
+     - nets rerouted
+     - router
+     - after the route, extracted
+     - wall time
+   * - 1
+     - -68.8, -18.5 ps
+     - 214 buffers in 172 nets and 31 resized for 201 slew and 13 capacitance pins; 46 resized (14 up, 32 to a faster VT), 8 pin swaps and 1 clone for 53 setup endpoints; 226 hold cells for 405 endpoints; largest legalisation move 12.3 um
+     - +10.4, +8.0 ps
+     - all 79,262 (1,378 touched)
+     - 22,587, 2,688, 1,523, 32, 7, 7 and 0 markers after passes 0 to 6 (2,967 s)
+     - -41.1, -17.6 ps
+     - 56 min
+   * - 2
+     - -41.1, -17.6 ps
+     - 20 buffers for 21 slew pins; 28 resized (9 up, 19 VT) and 11 pin swaps for 60 setup endpoints; 33 hold cells for 35 endpoints
+     - +10.1, +8.1 ps
+     - all 79,853 (194 touched)
+     - 22,777, 2,858, 1,713, 95, 4, 2, 2 and 0 (3,066 s)
+     - -47.5, -10.8 ps
+     - 58 min
+
+So two rounds that each take every wire off do not converge: the route
+gives back 40 to 60 ps of the setup that repair counted, and the worst
+path after both rounds is the same, from ``pf_regs.b_pf_q[1]_reg`` to
+``pf_regs.existence_pending[0]_reg``, with the same cells and within 6 ps
+the same delays (``5_3_eco_1.timing.rpt``, ``5_3_eco_2.timing.rpt``).
+Round 2 wrote its database and extraction and then stopped on a Tcl error:
+``flow/lib/eco.tcl`` had been edited while the round ran, and OpenROAD
+reads a script as it goes, so the round read the edited file after its
+extraction. The stage's last step, the copy of round 2's database to
+``5_3_eco.odb``, was made by hand, and ``make`` then wrote the fill,
+extraction, GDS and picture from it (run final-3, 6 min for the final
+stage, 6 min for the stream and picture).
+
+Run probe-1 follows the worst path through the repair of a round on round
+2's database and extraction, in a session of its own: -47.5 ps after
+``remove_fillers``, the incremental global route and ``repair_design``;
+then ``repair_timing`` reached -7.9 ps with 4 pin swaps and nothing else,
+and +10.5 ps with 8 resized cells after them. The route keeps none of the
+pin swaps' gain. Without pin swaps and gate cloning the same repair reaches
+-17.0 ps, with 71 cells resized (10 up, 61 to LVT) and 2 buffers. What is
+left on that path is clock skew: the launching flop sits behind the PF
+command clock gate and its balancing cells (clock at 658.7 ps), the
+capturing flop on a leaf behind four delay cells (553.6 ps), and the data
+goes through 14 cells of the PF register file's existence logic. Letting
+the resizer use SLVT in the same session after that repair changed two
+cells' VT and nothing on the path; whether SLVT helps when it is allowed
+from the first repair was not tried.
+
+Run signoff-6 is ``signoff run signoff/simeulue_cse.toml --only
+slack,clocks,electrical -j 4`` (signoff 1.6d) on final-3, in its own output
+folder, beside run eco-7: the first sign-off judgement of a database
+through the ECO stage and of a route with the leaf nets beside SRAM clock
+pins split (commit 2932018). ``clocks`` and ``electrical`` pass every item
+(each failed only on its pending row, which is now removed), so the clock
+slew at TT and the SS slew, capacitance and fanout limits are met on
+final-3. ``slack`` stays open: setup -47.5 ps at func SS on 6 of 34,159
+endpoints (TNS -0.198 ns), all in the PF register file's existence logic,
+the same path as the flow's extraction gives; hold -10.8 ps at FF, -10.5 ps
+at TT and -9.6 ps at SS on 1 to 4 endpoints, each a scan link in bank 0
+of channel 1 (``raw_keep[15]_reg/QN`` to ``entry0_word[15]_reg/SI``), in
+both modes. The run took 55 min (clocks, the longest check, 3,314 s).
+
+Run eco-6 was round 3 on round 2's database with
+``eco(reroute) near`` (below) and the repair of commit b63db83, outside
+``make``; it was stopped by hand in the router's pass 0 once run probe-1
+had shown that its pin swaps would not survive the route, and has no
+result.
+
+Run eco-7 is round 3 on round 2's database and extraction, outside
+``make``, at 10 threads, with the files of the commit of this record except
+for ``eco(reroute) near`` with ``eco(reroute_radius)`` 5: repair without
+pin swaps or cloning (71 cells resized, 10 up and 61 to LVT, 2 buffers for
+setup, 16 hold cells) took setup from -47.5 to -17.0 ps and hold from -10.8
+to +8.0 ps before routing; legalisation moved no cell more than 3.9 um;
+205 nets were touched, 14,469 cells lay within about 5 um of a changed
+cell, and the wires of 17,170 nets were taken off, the rest kept. Pin
+access ran to its end without DRT-1231, and the router left 11,870 markers
+after pass 0 and 725 after pass 1 (16 and 18 min), then stopped in pass 2
+with::
+
+    [ERROR DRT-1231] Pin completion.settled_func\[5\]_reg/SI does not have access point
+
+the same stop on the scan input of a flop as in run eco-2. So keeping the
+wires outside 5 um does not avoid it, and ``eco(reroute)`` stays ``all``.
+What the commit of this record changes in the rounds is the repair without
+pin swaps and gate cloning; no routed round has been made with it yet.
+
+Next steps, from these runs: route a round with that repair and every wire
+taken off, to see whether the route keeps what repair counts; remove the
+clock skew behind the PF command clock gate that sets the last setup miss
+(review row C2), or shorten the existence logic of the PF register file; and
+give the hold repair room on the scan links of bank 0 of channel 1, where
+sign-off's last hold misses are.

@@ -632,4 +632,103 @@ routing.rst and closure.rst.
      - 
      - 
      - 
-     - DPL-0017 on a resized flop; the first retry (934 cells free) ran 3 h 40 min on one thread without ending and was stopped
+     - DPL-0017 on a bank flop (a name that the legaliser's region pass gives, run grt-17); the first retry (934 cells free) ran 3 h 40 min on one thread without ending and was stopped
+   * - empty-2
+     - new checkout of 6345616, empty build, ``make route`` (flow files of d0f2053 from the global route on)
+     - synthesis to detailed route
+     - 0.0 (clock tree)
+     - 0.0
+     - -13.7 (clock tree)
+     - 
+     - 
+     - 77,434 (clock tree)
+     - 
+     - synthesis 2.4 min, report 0.4, floorplan 4.1, global placement 5.1, scan 0.8, detailed placement 3.1, clock tree 18.8, global route 21.3, detailed route 52.5: 1 h 49 min
+   * - grt-17
+     - empty-2, commit d0f2053
+     - global route
+     - -31.7
+     - -0.128
+     - -3.1
+     - 0
+     - 
+     - 77,937
+     - 
+     - global route 6 min, repair and legalisation 15 min (one retry after DPL-0017 on an unchanged flop)
+   * - route-10
+     - empty-2, commit d0f2053, 12 threads
+     - detailed route, passes 0 to 6
+     - -68.8 (router's extraction)
+     - -0.927
+     - -18.5
+     - 
+     - 22,174, 2,535, 1,591, 26, 3, 3 and 0 after passes 0 to 6
+     - 77,937
+     - 
+     - 52.5 min (router 49)
+   * - eco-5
+     - route-10, ECO stage of ``make signoff`` at commit b63db83 (regions dropped, every wire taken off), 12 threads
+     - ECO rounds 1 and 2
+     - -47.5 after round 2 (-41.1 after round 1; +10.4 and +10.1 before routing)
+     - -0.198
+     - -10.8 after round 2 (-17.6 after round 1)
+     - 
+     - 0 after each round
+     - 78,581
+     - 
+     - round 1 56 min, round 2 58 min; legalisation at the first try in both; the stage stopped after round 2's extraction on an edit of eco.tcl during the run
+   * - final-3
+     - eco-5 round 2's database, ``make`` of the final stage, stream and picture (commit b63db83)
+     - fill, extraction, GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,581
+     - 
+     - final stage 6 min, stream and picture 6 min
+   * - probe-1
+     - eco-5 round 2's database and extraction, repair of a round in a session of its own
+     - ECO repair only
+     - -7.9 after 4 pin swaps, +10.5 with them; -17.0 without pin swaps and cloning
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 min on one thread
+   * - signoff-6
+     - final-3, ``signoff run --only slack,clocks,electrical -j 4`` (signoff 1.6d)
+     - sign-off, three checks
+     - -47.5 (func SS)
+     - -0.198
+     - -10.8 (FF)
+     - 
+     - 
+     - 78,581
+     - 
+     - 55 min; clocks and electrical pass, slack open
+   * - eco-6
+     - eco-5 round 2's database, round 3 outside ``make`` with reroute near and the repair of b63db83, 10 threads
+     - ECO round 3, stopped by hand in the router's pass 0
+     - +10.5 before routing (with pin swaps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no result
+   * - eco-7
+     - eco-5 round 2's database, round 3 outside ``make``: repair without pin swaps or cloning, reroute near (5 um), 10 threads
+     - ECO round 3, stopped by the router
+     - -17.0 before routing
+     - 
+     - +8.0 before routing
+     - 
+     - 11,870 and 725 after passes 0 and 1, then DRT-1231 in pass 2
+     - 
+     - 
+     - repair 5 min, pin access 7, passes 0 and 1 16 and 18 min

@@ -276,3 +276,12 @@ the eighth failed only on the then stale pending row)::
 The pending row ``simeulue_cse:rtl`` is removed with this record: the check
 passes on the current flow's netlist, though no whole sign-off run has yet
 been made on a database of that flow.
+
+Run signoff-6
+-------------
+
+Run signoff-6 judged three checks, ``--only slack,clocks,electrical``, on
+final-3, the first database through the ECO stage inside ``make`` (commit
+b63db83), so it is no sign-off run. ``clocks`` and ``electrical`` pass;
+``slack`` is open with setup -47.5 ps at func SS and hold -10.8 ps at FF.
+The record is in runs/closure.rst.

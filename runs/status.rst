@@ -23,42 +23,34 @@ Closed
   sdc, constrained, exceptions, parasitics and corners (run signoff-4), and
   gatesim on both netlists (run gatesim-1). The four-state reset simulation
   passes on that final netlist.
+* Clock slew at TT and the SS slew, capacitance and fanout limits: the
+  clocks and electrical checks of sign-off pass on final-3, the first
+  database through the ECO stage inside ``make``, with the leaf nets split
+  by location (run signoff-6, commit b63db83).
 * The project's own checks behave as expected on a good input, on a
   defect and on a missing file, all 21 cases (run selftest-3).
 
 Open
 ----
 
-* Clock slew at TT. With the PF register file in bit slices, the registers
-  behind one PF clock gate spread over up to 100 um, and on final-2 2,213
-  of 16,200 register clock pins were over the 60 ps limit (run signoff-4,
-  worst 255.3 ps). The clock tree now splits leaf nets by location (commit
-  39f14c9, run cts-15): on the extracted route of run route-8, 28 clock
-  pins are over 55 ps at TT, two of them registers (66.0 ps, on the leaf
-  net that also clocks two template macros) and the rest clock gate inputs
-  behind balancing chains, which sign-off's clock slew does not count. The
-  leaf nets that carry SRAM clock pins are now split as well (commit
-  2932018, run cts-16: no register clock pin over 60 ps at SS on
-  placement estimates), which no routed database has yet.
-* Setup and hold. Without the ECO round, the complete routes miss setup by
-  51 to 59 ps at SS and hold by 19 to 21 ps at FF (runs signoff-4, route-8).
-  Two ECO rounds took final-2's route to +0.6 ps of setup and +4.5 ps of
-  hold on the flow's extraction, which equals sign-off's there (run eco-1);
-  no sign-off run has yet judged an ECO database. Inside ``make`` the
-  ECO router on route-8 stopped with DRT-1231 (a pin without an access
-  point, on a net that the round had not touched); the round now strips
-  that pin's net and routes again (commit 2847bfd), but each start
-  repeats the router's whole-die passes, and after two restarts the router
-  ended its first round with 3,315 markers, setup -35.1 ps and hold -20.0
-  ps (run eco-2, runs/closure.rst). The ECO round has to keep the new
-  cells from taking existing pins' access before it can run inside
-  ``make``.
-* ``make signoff`` has not been run from an empty ``build/``. The stages
-  take, on this machine (runs table): synthesis 3 min, floorplan 2 to 7,
-  global placement 6, scan 1, detailed placement 3, clock tree 30 (14
-  without the leaf clusters), global route and repair 32, detailed route
-  47, each ECO round 35 to 55, fill, extraction and stream 7; a sign-off run
-  without the function group took 2 h 16 min at six jobs (signoff-4).
+* Setup and hold. The ECO stage now runs inside ``make`` to its end on a
+  route from an empty build (run eco-5, commit b63db83): the placement
+  regions are dropped first, and both rounds legalised at the first try
+  and routed to no marker. But with every wire taken off in each round the
+  rounds do not converge: -68.8 ps of setup and -18.5 ps of hold on
+  route-10 became -41.1 and -17.6 ps after round 1 and -47.5 and -10.8 ps
+  after round 2, on the flow's extraction. Pin swaps account for the
+  setup that repair counted and the route did not keep (run probe-1);
+  without them repair reaches -17.0 ps on that database, on a path whose
+  remaining miss is clock skew behind the PF command clock gate
+  (runs/closure.rst).
+* ``make signoff`` has not been run through from an empty ``build/``.
+  The stages of run empty-2 took, on this machine: synthesis 2.4 min,
+  floorplan 4.1, global placement 5.1, scan 0.8, detailed placement 3.1,
+  clock tree 18.8, global route and repair 21.3, detailed route 52.5 (1 h
+  49 min in all), each ECO round 56 to 58 min with every wire taken off,
+  the final stage 6 and the stream and picture 6; a sign-off run without
+  the function group took 2 h 16 min at six jobs (signoff-4).
 * Release 1.0 (doc/release.rst) is not made; its views, read-back and
   integration tables wait for the database that sign-off passes, and
   doc/integration_tables.rst still comes from the clock tree database of

@@ -10,8 +10,8 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 
 ![routed layout](runs/route.png)
 
-The picture shows the complete route of run final-2 (flow of commit
-4964a97): 16 state banks in two tiers of eight along the north and south
+The picture shows the complete route of run final-3 (commit b63db83,
+after the two ECO rounds of run eco-5): 16 state banks in two tiers of eight along the north and south
 edges, facing in pairs across four channels, with their logic at the hub
 end of each channel, and the hub band between the tiers with the template
 macros, the PF register file and the issue logic.
@@ -26,9 +26,9 @@ Liberty, so it is an estimate on the paths to and from the macros.
 
 | target | required | measured | status |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | -59.4 ps at SS, 57 endpoints (signoff-4); -51.4 ps at SS on route-8 without the ECO round (commit 39f14c9, run signoff-5); +0.6 ps after two ECO rounds on final-2's route, on the flow's extraction, which equals sign-off's there (run eco-1) | open |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -21.4 ps at FF, 68 endpoints (signoff-4); +4.5 ps after two ECO rounds (run eco-1) | open |
-| clock slew | 60 ps at TT | 2,213 of 16,200 register clock pins over, worst 255.3 ps (signoff-4); with the leaf nets split by location, 2 registers over at 66.0 ps on sign-off's TT extraction of route-8 (commit 39f14c9, run signoff-5, runs/closure.rst), on a leaf net shared with SRAM clock pins, which commit 2932018 splits too (run cts-16, not yet routed) | open |
+| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | -47.5 ps at func SS, 6 endpoints, after the ECO stage inside `make` (run signoff-6 on final-3, commit b63db83); -59.4 ps without the ECO round (signoff-4) | open |
+| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -10.8 ps at FF, 4 endpoints (signoff-6 on final-3) | open |
+| clock slew | 60 ps at TT | met on final-3: the clocks check passes, with the leaf nets split by location (commits 39f14c9 and 2932018, run signoff-6) | met on final-3 |
 | routing, DRC, LVS | a route to the router's end, no marker, no short or open | pass on final-2 (signoff-4); route-8 also ends with no marker (47 min) | met on final-2 |
 | latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL (run function-1) and on both netlists of final-2 (run gatesim-1), runs/latency.rst | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
@@ -41,20 +41,19 @@ Liberty, so it is an estimate on the paths to and from the macros.
 | power | estimate | 109.9 mW at TT on the workload, 100.5 mW of it in the SRAM models (signoff-4) | reported |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 18 of 20; 100% of lines, 99.8% of branches (in CI) | met |
 | size | about 50,000 cells (estimate) | 61,936 synthesised, 78,569 after the clock tree and global-route repair (run grt-15) | estimate corrected in doc/plan.rst |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (signoff-4): slack, clocks and electrical open; routing, drc, lvs and sdc failed only on stale pending rows, now removed | open |
+| sign-off | SIGNOFF PASS | not signed off: slack open on final-3 (signoff-6, slack, clocks and electrical only: clocks and electrical pass); the last whole run is signoff-4 on final-2 | open |
 
 ## Status
 
 Not signed off. Closed: the specification, RTL, bench, models, constraints,
-scan, outline, and on the complete route of final-2 every layout and logic
-check of sign-off (routing, DRC, LVS, rtl, equiv, IR, power). Open: clock
-slew at TT (now down to two register pins on a route), setup and hold
-(met on the flow's extraction after two ECO rounds run by hand on final-2,
-run eco-1; inside `make` the ECO router stopped with DRT-1231, run eco-2,
-and with every wire taken off the legaliser of the ECO round stalled on
-route-9, run eco-4), a `make signoff` from an empty build, and
-release 1.0. Details,
-with their runs, are in runs/status.rst; each open item has its row in
+scan, outline, every layout and logic check of sign-off on the complete
+route of final-2 (routing, DRC, LVS, rtl, equiv, IR, power, run signoff-4),
+and clock slew and the electrical limits on final-3, the first database
+through the ECO stage inside `make` (run signoff-6, commit b63db83). Open:
+setup (-47.5 ps) and hold (-10.8 ps) after the ECO rounds, whose full
+reroute does not converge (runs eco-5, probe-1 and eco-7 in
+runs/closure.rst), a `make signoff` from an empty build, and release 1.0.
+Details are in runs/status.rst; each open item has its row in
 signoff/pending.
 
 ## RTL freeze
