@@ -18,10 +18,13 @@ macros, the PF register file and the issue logic.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst) and the commit of its flow. The
-sign-off figures come from run signoff-4, sign-off without its function
-group on the complete route of run final-2 (RTL of commit b42ece4, flow of
-commit 4964a97, ECO round off). Timing rests on the SRAMs' typical-only
+Each figure names its run (runs/runs.rst) and the commit of its flow.
+Setup, hold and clock slew come from run signoff-6 (slack, clocks and
+electrical only) on final-3, the route of an empty build through the ECO
+stage inside `make` (flow of commit b63db83, RTL of commit b42ece4); the
+other sign-off figures come from run signoff-4, sign-off without its
+function group on the complete route of run final-2 (flow of commit
+4964a97, ECO round off). Timing rests on the SRAMs' typical-only
 Liberty, so it is an estimate on the paths to and from the macros.
 
 | target | required | measured | status |
