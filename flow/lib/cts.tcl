@@ -305,6 +305,31 @@ estimate_parasitics -placement
 # Each cell is moved onto its handle, since insert_buffer left chains beside
 # the driver, where the last weak delay cell drove the whole wire to a PF
 # clock gate (12 fF, 227 ps of slew and a branch 270 ps late, run grt-9).
+proc add_delay {handle deficit} {
+    global cts
+    lassign [$handle getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set pin [get_pins [[$handle getInst] getName]/[[$handle getMTerm] getName]]
+    set added 0
+    while {$deficit > $cts(balance_tolerance)} {
+        set chosen ""
+        foreach {cell delay} $cts(delay_cells) {
+            if {$delay <= $deficit + $cts(balance_tolerance)} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} break
+        insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location $location -buffer_name clock_balance_$::inserted -net_name clock_balance_net_$::inserted
+        [[[$handle getNet] getFirstOutput] getInst] setLocation $x $y
+        set deficit [expr {$deficit - [dict get $cts(delay_cells) $chosen]}]
+        incr ::inserted
+        incr added
+    }
+    return $added
+}
+
 set file [open $build/reports/4_cts_balance.rpt w]
 set means [branch_arrivals]
 puts $file "before balancing: [arrival_spread $means]"
@@ -313,26 +338,8 @@ for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
     set changed 0
     dict for {handle mean} $means {
-        set deficit [expr {$target - $mean}]
-        if {$deficit <= $cts(balance_tolerance)} continue
-        lassign [$handle getAvgXY] found x y
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        set pin [get_pins [[$handle getInst] getName]/[[$handle getMTerm] getName]]
-        while {$deficit > $cts(balance_tolerance)} {
-            set chosen ""
-            foreach {cell delay} $cts(delay_cells) {
-                if {$delay <= $deficit + $cts(balance_tolerance)} {
-                    set chosen $cell
-                    break
-                }
-            }
-            if {$chosen eq ""} break
-            insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
-                -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
-            [[[$handle getNet] getFirstOutput] getInst] setLocation $x $y
-            set deficit [expr {$deficit - [dict get $cts(delay_cells) $chosen]}]
-            incr inserted
-            incr changed
+        if {$target - $mean > $cts(balance_tolerance)} {
+            incr changed [add_delay $handle [expr {$target - $mean}]]
         }
     }
     estimate_parasitics -placement
@@ -341,12 +348,94 @@ for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
     if {!$changed} break
 }
 puts $file "$inserted delay cells in all"
-close $file
 
 # tree legalisation
 join_regions
 set_placement_padding -global -left $place(detail_pad) -right $place(detail_pad)
 detailed_placement
+
+# settling after legalisation
+# The legaliser moves the delay cells of a chain, which all stand on their
+# handle, up to 20 um apart, and a weak delay cell then drives a long wire:
+# on the tree of run empty-2 the branches' mean arrivals spread from 596.4
+# to 617.9 ps before legalisation and from 598.6 to 757.4 ps after it (one
+# bank's merge gate behind three HB1 cells 4 to 20 um apart). The worst
+# setup path of run final-3 was launched 105 ps after its capture at SS
+# from such a spread. Each settling round measures the legalised tree,
+# takes out of each late branch the chain cell whose delay best matches
+# the excess, gives each early branch cells as above, and legalises again.
+# Delay cells that come out are joined across: their input net takes
+# their loads.
+proc chain_cells {handle} {
+    set chain {}
+    set net [$handle getNet]
+    while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || ![string match clock_balance_* [$driver getName]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc remove_delay_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc cell_delay {inst} {
+    set name [$inst getName]
+    return [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
+        - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+for {set round 1} {$round <= $cts(settle_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set means [branch_arrivals]
+    puts $file "settling $round, legalised: [arrival_spread $means]"
+    set removed 0
+    set added 0
+    dict for {handle mean} $means {
+        set excess [expr {$mean - $target}]
+        if {$excess > $cts(balance_tolerance)} {
+            set best ""
+            set error $excess
+            foreach inst [chain_cells $handle] {
+                set miss [expr {abs($excess - [cell_delay $inst])}]
+                if {$miss < $error} {
+                    set best $inst
+                    set error $miss
+                }
+            }
+            if {$best ne ""} {
+                remove_delay_cell $best
+                incr removed
+            }
+        } elseif {-$excess > $cts(balance_tolerance)} {
+            incr added [add_delay $handle [expr {-$excess}]]
+        }
+    }
+    puts $file "settling $round: $removed delay cells out, $added in, target [format %.1f $target] ps"
+    if {!$removed && !$added} break
+    join_regions
+    detailed_placement
+}
+estimate_parasitics -placement
+puts $file "settled: [arrival_spread [branch_arrivals]]"
+close $file
 
 # scan order by clock branch
 # The chains were stitched by location before the tree, so that neighbouring
@@ -461,8 +550,21 @@ repair_hold $cts(hold_margin) $cts(hold_buffer_percent)
 global_connect
 
 # detailed placement
+# The tree's cells and the clock gates stay where the settling left them:
+# only repair's cells move.
 join_regions
+set tree_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[regexp {^(clkbuf_|clock_)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend tree_cells $inst
+    }
+}
 detailed_placement
+foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
+}
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -152,6 +152,9 @@ set cts(cluster_size) 12
 set cts(delay_cells) {HB4xp67_ASAP7_75t_L 70 HB3xp67_ASAP7_75t_L 55 HB2xp67_ASAP7_75t_L 42 HB1xp67_ASAP7_75t_L 29}
 set cts(balance_tolerance) 12
 set cts(balance_rounds) 3
+# Rounds that measure the legalised tree and take delay cells out of late
+# branches and add them to early ones (flow/lib/cts.tcl).
+set cts(settle_rounds) 3
 
 # routing stage
 # Capacity held back from the global route on each layer, on top of the
@@ -165,7 +168,11 @@ set cts(balance_rounds) 3
 # database).
 set route(adjustments) {M2 0.5 M3 0.4 M4 0.25 M5 0.1 M6 0.2 M7 0.1}
 set route(congestion_iterations) 20
-set route(setup_margin) 0
+# Setup repair at global route aims 20 ps above zero: the detailed route of
+# run empty-2 took the worst setup from -31.7 ps (grt-17) to -68.8 ps
+# (route-10), on long wires whose drivers repair had sized for the global
+# route's shorter estimate.
+set route(setup_margin) 20
 set route(hold_margin) 5
 set route(repair_tns) 100
 
