@@ -18,6 +18,13 @@ read_constraints $::env(FLOW_SDC)
 source $design(platform)/setRC.tcl
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 set_dont_use $layout(dont_use)
+# Parasitics: the extraction for every net as routed, and placement
+# estimates for each net that repair makes or changes. Without an estimate
+# first, repair timed its new nets with no wire at all: round 1 of run
+# eco-8 counted +10.2 ps of setup before routing and -20.7 ps after it, on
+# an APB read whose new slew buffer drives 58 loads and 36 fF across the
+# hub.
+estimate_parasitics -placement
 read_spef -corner slow $input.spef
 read_spef -corner fast $input.spef
 set block [ord::get_db_block]
@@ -69,9 +76,10 @@ foreach inst [$block getInsts] {
 set masters [cell_masters]
 
 # repair
-# The nets that repair makes have no parasitics until they are routed and
-# extracted, so a hold cell may not take a path's setup slack below the
-# setup margin, and the next round repairs what the new wires change.
+# The nets that repair makes have only placement estimates until they are
+# routed and extracted, so a hold cell may not take a path's setup slack
+# below the setup margin, and the next round repairs what the new wires
+# change.
 # Setup repair swaps no pins and clones no gates: on the extraction of
 # round 2 of run eco-5, four pin swaps took the worst path from -47.5 to
 # -7.9 ps in repair's own timing (run probe-1), yet after the route the
@@ -84,7 +92,7 @@ repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns) \
     -skip_pin_swap -skip_gate_cloning
 repair_hold $eco(hold_margin) $eco(hold_buffer_percent) $eco(setup_margin)
-puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps (new nets without wires)" $round \
+puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps (new nets on placement estimates)" $round \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Cells that the repair left as they were are locked while the new and
