@@ -262,12 +262,22 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        227 ps of slew, the branch 270 ps late, run grt-9).
      - high
      - Each delay cell is moved onto its branch's handle as it goes in.
-       Partly open: in crowded squares the legaliser still pulls a chain
-       apart (a channel-3 branch 100 ps late after repair in run grt-12),
-       and legalising after each round of balancing (run cts-14) moved the
-       target up by 70 ps, so it was not kept.
-     - runs grt-9, grt-12 and cts-14 (``4_cts_balance.rpt``,
-       ``report_clock_latency``)
+       In crowded squares the legaliser still pulled a chain apart (a
+       channel-3 branch 100 ps late after repair in run grt-12), and
+       legalising after each round of balancing (run cts-14) moved the
+       target up by 70 ps. Settling rounds after the legalisation (commit
+       6c09e28) hold the target, take a delay cell out of each late branch
+       and add cells to early ones, and the tree is locked while repair's
+       cells are legalised: the branches' mean arrivals at SS after repair
+       spread 588.7 to 637.5 ps where they spread 598.6 to 757.4 ps, the
+       latest register clock arrival at SS fell from 675.6 to 623.7 ps,
+       the FF hold skew that ``report_clock_skew`` gives from 134.8 to
+       118.7 ps, and the tree's hold cells from 4,211 to 4,090 (runs
+       empty-2 and cts-17). Open: about 60 ps of each long path is the 5%
+       derate on the two clock paths below their common part, from an
+       insertion of about 600 ps at SS (route-11's worst path).
+     - runs grt-9, grt-12, cts-14 and cts-17 (``4_cts_balance.rpt``,
+       ``4_cts.clock.rpt``, ``report_clock_latency``)
    * - C3
      - The chains are stitched by location before the tree, so neighbouring
        flops hang on different leaf nets, and most hold buffers sit on the
@@ -313,11 +323,16 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
      - medium
      - Open. Stage wall times are in the runs table. From an empty build
        the stages to the routed database take 1 h 49 min (run empty-2:
-       clock tree 19 min, global route and repair 21, detailed route 53),
-       each ECO round that takes every wire off 56 to 58 min (run eco-5),
-       the final stage, stream and picture 12 min, and a sign-off run
-       without the function group 2 h 16 min at six jobs (run signoff-4).
-       ``make signoff`` from an empty build has not been timed to its end.
+       clock tree 19 min, global route and repair 21, detailed route 53);
+       with the settling rounds and the 20 ps global-route margin the clock
+       tree took 19 min, the global route 27 and the detailed route 55
+       (runs cts-17, grt-18, route-11). Each ECO round that takes every
+       wire off takes 52 to 60 min (runs eco-5, eco-8), the final stage,
+       stream and picture 6 to 12 min, and a sign-off run without the
+       function group 2 h 16 min at six jobs (run signoff-4). ``make
+       signoff`` from an empty build has not been timed to its end; by
+       these figures it comes to about 5 h 30 min with a whole sign-off
+       run of about 1 h 30 min.
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.
@@ -327,4 +342,6 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        Allowing SLVT after an LVT repair in the same session changed two
        cells and not the worst path, which misses by clock skew (run
        probe-1); SLVT allowed from the first repair has not been tried.
+       Run eco-8 met setup on the flow's extraction without SLVT, so no
+       path report has called for it since.
      - ``scripts/check_slvt.py``

@@ -99,21 +99,21 @@ Release 1.0 is not complete. These items are open.
    * - item
      - state
    * - routed database
-     - The flow routes to no marker from an empty build (run route-10),
-       and the ECO stage inside ``make`` routes its rounds to no marker
-       (run eco-5); the final database of run final-3 is its result.
+     - The best routed database is that of run final-4: route-11 with the
+       two ECO rounds of run eco-8, no marker after either, setup and hold
+       met on the flow's extraction. Its stages ran on the commits that the
+       runs table names, not in one ``make signoff`` from an empty build.
    * - sign-off
-     - Not signed off. On final-3 the clocks and electrical checks pass
-       and slack is open, setup -47.5 ps and hold -10.8 ps (run
-       signoff-6, three checks only); the last whole sign-off run is
-       signoff-4 on final-2.
+     - Not signed off. Run signoff-7 on final-4 passes every check that it
+       reached but slack (runs/signoff.rst), where one shift-mode hold
+       endpoint misses by 4.2 ps at FF (``apb_pwdata[28]`` into
+       ``apb.held_wdata[28]_reg``).
    * - read-back
-     - The read-back has not yet run on views of a routed database, so
-       the clock insertion delay of the integration notes is not yet
-       measured.
+     - The views of run final-3 were written and read back (run views-1);
+       those of the release database are not.
    * - generated tables
      - The layout tables of the integration notes come from the database
-       that their first lines name, not from the final database, and are
+       that their first lines name, not from the release database, and are
        made again by ``make integration-tables``.
    * - power and IR drop
      - The figures in the integration notes are those of run signoff-2 and

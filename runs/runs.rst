@@ -732,3 +732,69 @@ routing.rst and closure.rst.
      - 
      - 
      - repair 5 min, pin access 7, passes 0 and 1 16 and 18 min
+   * - cts-17
+     - empty-2's placement (commit 6345616, unchanged since), ``make cts`` with the settling rounds of commit 6c09e28, 8 threads
+     - clock tree
+     - 0.0
+     - 0.0
+     - -7.0
+     - 
+     - 
+     - 77,216
+     - 
+     - 19.4 min; branch means 588.7 to 637.5 ps after repair (598.6 to 757.4 in empty-2); 2,013 delay cells, 4,090 hold cells
+   * - grt-18
+     - cts-17, ``make grt`` at commit 6c09e28 (setup margin 20 ps)
+     - global route
+     - -1.0
+     - -0.001
+     - +3.7
+     - 0
+     - 
+     - 77,772
+     - 
+     - 26.5 min (repair and legalisation 14.7 min, legalisation at the first try)
+   * - route-11
+     - grt-18, ``make route`` at commit 6c09e28, 12 threads
+     - detailed route, passes 0 to 4
+     - -45.0 (router's extraction)
+     - -0.271
+     - -20.2
+     - 
+     - 21,778, 2,201, 1,124, 16 and 0 after passes 0 to 4
+     - 77,772
+     - 
+     - 55 min (router 45)
+   * - eco-8
+     - route-11; round 1 the ECO stage of ``make eco`` at commit 6c09e28 (repair without pin swaps or cloning, every wire taken off); round 2 the same stage's script run by hand at commit 40b1504 (placement estimates for the nets that repair makes), 12 threads
+     - ECO rounds 1 and 2
+     - +4.4 after round 2 (-20.7 after round 1; +10.2 and +11.0 before routing)
+     - 0.0
+     - +7.3 after round 2 (-15.2 after round 1)
+     - 
+     - 0 after each round
+     - 78,293
+     - 
+     - round 1 60 min, round 2 52 min; legalisation at the first try in both
+   * - final-4
+     - eco-8 round 2's database, ``make final gds route-image`` at commit 40b1504 (the ECO database given as made)
+     - fill, extraction, GDS
+     - 0.0 (flow's extraction)
+     - 0.0
+     - +7.3
+     - 
+     - 
+     - 78,293
+     - 
+     - final stage 2 min, stream and picture 4 min
+   * - views-1
+     - final-3, ``make views views-check`` at commit e682e9b in a build folder of its own, 4 threads
+     - hand-off views and read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 min (views 12, read-back 8); every view written and read back

@@ -11,50 +11,47 @@ Closed
   the Python reference model, the two Murphi models, and the full RTL at
   ``MERGE_UNITS`` = 16 with its three changes after the freeze.
 * The twelve-run testbench with line and branch coverage and mutants in CI
-  (run function-1 on the RTL of commit b42ece4; the two surviving mutants of
-  the control draw are written down in runs/mutants.rst, neither changes
-  anything at the ports).
+  (the two surviving mutants of the control draw are written down in
+  runs/mutants.rst, neither changes anything at the ports).
 * Constraints by mode, scan insertion with its shift simulation on the
   final netlist, the outline fixed at 257.31 x 514.62 um and held by the
   locked limits and ``scripts/check_floorplan.py``.
-* On the complete route of run final-2 (clock tree without leaf clusters,
-  ECO round off), sign-off passes routing, drc, lvs, rtl and equiv on the
-  final netlist, structure, crossings, placement, macros, grid, power, ir,
-  sdc, constrained, exceptions, parasitics and corners (run signoff-4), and
-  gatesim on both netlists (run gatesim-1). The four-state reset simulation
-  passes on that final netlist.
-* Clock slew at TT and the SS slew, capacitance and fanout limits: the
-  clocks and electrical checks of sign-off pass on final-3, the first
-  database through the ECO stage inside ``make``, with the leaf nets split
-  by location (run signoff-6, commit b63db83).
+* On final-4, the route of run eco-8 (flow of commit 40b1504), the whole
+  sign-off run signoff-7 passes every check it reached but slack (see
+  runs/signoff.rst for the verdict): setup at every corner in both modes
+  (worst +4.4 ps at func SS), hold in func (worst +7.3 ps at FF), the
+  electrical limits, rtl and equiv on the final netlist, gatesim, drc, lvs
+  and the rest. The own checks all pass on it, reset_x on the final
+  netlist included, and the latency run gives 11 cycles for every bank on
+  the RTL and both netlists.
+* The clock tree's branches hold their balance through legalisation
+  (settling rounds, run cts-17), and the ECO rounds now converge: repair
+  estimates the nets it makes, and round 2 of eco-8 ended with setup and
+  hold met on the flow's own extraction.
+* The hand-off views are written and read back from a routed database
+  (run views-1 on final-3).
 * The project's own checks behave as expected on a good input, on a
   defect and on a missing file, all 21 cases (run selftest-3).
 
 Open
 ----
 
-* Setup and hold. The ECO stage now runs inside ``make`` to its end on a
-  route from an empty build (run eco-5, commit b63db83): the placement
-  regions are dropped first, and both rounds legalised at the first try
-  and routed to no marker. But with every wire taken off in each round the
-  rounds do not converge: -68.8 ps of setup and -18.5 ps of hold on
-  route-10 became -41.1 and -17.6 ps after round 1 and -47.5 and -10.8 ps
-  after round 2, on the flow's extraction. Pin swaps account for the
-  setup that repair counted and the route did not keep (run probe-1);
-  without them repair reaches -17.0 ps on that database, on a path whose
-  remaining miss is clock skew behind the PF command clock gate
-  (runs/closure.rst).
-* ``make signoff`` has not been run through from an empty ``build/``.
-  The stages of run empty-2 took, on this machine: synthesis 2.4 min,
-  floorplan 4.1, global placement 5.1, scan 0.8, detailed placement 3.1,
-  clock tree 18.8, global route and repair 21.3, detailed route 52.5 (1 h
-  49 min in all), each ECO round 56 to 58 min with every wire taken off,
-  the final stage 6 and the stream and picture 6; a sign-off run without
-  the function group took 2 h 16 min at six jobs (signoff-4).
-* Release 1.0 (doc/release.rst) is not made; its views, read-back and
-  integration tables wait for the database that sign-off passes, and
-  doc/integration_tables.rst still comes from the clock tree database of
-  run grt-12.
-* Review rows C1 (the PF register file's place), C2 (balancing chains that
-  the legaliser pulls apart) and C7 (run time) stay open; C8 (SLVT) is
-  unused (doc/design_review.rst).
+* Slack in shift mode: one hold endpoint, ``apb_pwdata[28]`` into
+  ``apb.held_wdata[28]_reg``, misses by 4.2 ps at FF and 1.0 ps at TT
+  (signoff-7). The flow's hold repair times the APB inputs on pclk in its
+  shift pass, where the shift mode times them on the core clock through
+  the APB clock multiplexer; that pass needs the shift mode's port budget.
+* ``make signoff`` has not been run through from an empty ``build/`` on
+  one commit. This session's stages ran from empty-2's placement: clock
+  tree 19.4 min, global route and repair 26.5, detailed route 55, ECO
+  rounds 60 and 52, final stage, stream and picture 6; from an empty
+  build, synthesis to detailed placement take about 16 min more (run
+  empty-2).
+* Release 1.0 (doc/release.rst) is not made: its views, read-back,
+  integration tables and latency table wait for the database of that run,
+  and doc/integration_tables.rst still comes from the clock tree database
+  of run grt-12.
+* Review rows C1 (the PF register file's place) and C7 (run time) stay
+  open, and C2 for the derate that a 600 ps insertion costs long paths;
+  C8 (SLVT) is unused, since no path report has called for it
+  (doc/design_review.rst).

@@ -51,4 +51,4 @@ LATENCY_COMMIT  ?=
 
 latency-table:
 	python3 scripts/latency_table.py $(SIGNOFF_OUT) --sources $(LATENCY_SOURCES) --output $(LATENCY_TABLE) \
-	    $(if $(LATENCY_RUN),--run $(LATENCY_RUN)) $(if $(LATENCY_COMMIT),--commit $(LATENCY_COMMIT))
+	    $(if $(LATENCY_RUN),--run "$(LATENCY_RUN)") $(if $(LATENCY_COMMIT),--commit "$(LATENCY_COMMIT)")

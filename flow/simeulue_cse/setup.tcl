@@ -206,7 +206,9 @@ foreach flavour {L R} {
 # all, see flow/lib/eco.tcl), so the hold margin is 8 ps rather than the 5
 # of repair before routing. In run eco-5 the routed rounds ended 50 to 60
 # ps below the setup that repair counted, mostly from pin swaps (run
-# probe-1, flow/lib/eco.tcl); reroute near keeps the wires away from the
+# probe-1, flow/lib/eco.tcl), and repair timed its new nets without wires;
+# with neither, round 2 of run eco-8 met setup (+4.4 ps) and hold (+7.3
+# ps) on its extraction. reroute near keeps the wires away from the
 # changed cells (radius in um).
 set eco(enabled) 1
 set eco(rounds) 2
