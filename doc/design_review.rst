@@ -330,9 +330,10 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        wire off takes 52 to 60 min (runs eco-5, eco-8), the final stage,
        stream and picture 6 to 12 min, and a sign-off run without the
        function group 2 h 16 min at six jobs (run signoff-4). ``make
-       signoff`` from an empty build has not been timed to its end; by
-       these figures it comes to about 5 h 30 min with a whole sign-off
-       run of about 1 h 30 min.
+       signoff`` from an empty build has not been timed to its end; a
+       whole sign-off run at fourteen jobs had reached power at 5,484 s
+       when it was stopped (run signoff-7), so by these figures ``make
+       signoff`` comes to about 5 h 30 min.
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

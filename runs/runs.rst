@@ -798,3 +798,14 @@ routing.rst and closure.rst.
      - 
      - 
      - 20 min (views 12, read-back 8); every view written and read back
+   * - signoff-7
+     - final-4, ``signoff run signoff/simeulue_cse.toml --out build/signoff_final4 -j 14`` (signoff 1.6d), own checks beside it
+     - whole sign-off, both modes
+     - +4.4 (func SS)
+     - 0.0
+     - -4.2 (shift FF, 1 endpoint); +7.3 in func (FF)
+     - 
+     - drc 3 of 3, lvs 7 of 7
+     - 78,293
+     - 
+     - stopped by hand after 105 min (routing, ir, goals and record not reported); 24 checks pass, slack open

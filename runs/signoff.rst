@@ -285,3 +285,56 @@ final-3, the first database through the ECO stage inside ``make`` (commit
 b63db83), so it is no sign-off run. ``clocks`` and ``electrical`` pass;
 ``slack`` is open with setup -47.5 ps at func SS and hold -10.8 ps at FF.
 The record is in runs/closure.rst.
+
+Run signoff-7
+-------------
+
+Run signoff-7 is a whole sign-off run, ``signoff run
+signoff/simeulue_cse.toml --out build/signoff_final4 -j 14`` (signoff
+1.6d), on the database of run final-4, with the project's own checks
+beside it (``scripts/signoff_all.sh --own``). The database's stages ran
+on the commits that the runs table names, so it is not the release run.
+It was stopped by hand after 105 min, with routing (its tiled check was
+running), ir, goals and record not yet reported, so it has no verdict:
+``SIGNOFF PASS`` is not reached, and the last check to report was power
+at 5,484 s. At fourteen jobs the checks that reported took about half
+their time at six jobs in run signoff-2 (lvs 3,478 s against 6,799 s).
+
+Slack is open on one shift-mode hold endpoint, ``apb_pwdata[28]`` into
+``apb.held_wdata[28]_reg`` (-4.2 ps at FF, -1.0 ps at TT); setup is met at
+every corner in both modes (worst +4.4 ps at func SS) and hold in func
+(worst +7.3 ps at FF). The record, with the cause of the miss, is in
+runs/closure.rst. All six own checks pass: floorplan, SLVT share (0.0%),
+bank spine table (worst +77.0 ps), scan shift, reset_x on the RTL and on
+the final netlist.
+
+Verdict lines as printed (cut at 124 characters)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  design       14 of 14 items passed, 128 s
+    PASS  bench        16 of 16 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 188 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  gatesim      24 of 24 items passed, 537 s
+    PASS  mutants      2 of 2 items passed, 563 s
+    PASS  rtl          7 of 7 items passed, 844 s
+    PASS  placement    4 of 4 items passed, 1263 s
+    PASS  drc          3 of 3 items passed, 2028 s
+    PASS  grid         7 of 7 items passed, 2365 s
+    PASS  parasitics   3 of 3 items passed, 3214 s
+    PASS  electrical   13 of 13 items passed, 3214 s
+    OPEN  slack        34 of 36 items passed, 3218 s
+    PASS  corners      11 of 11 items passed, 3218 s
+    PASS  lvs          7 of 7 items passed, 3478 s
+    PASS  crossings    7 of 7 items passed, 4264 s
+    PASS  macros       11 of 11 items passed, 4266 s
+    PASS  exceptions   3 of 3 items passed, 4981 s
+    PASS  clocks       13 of 13 items passed, 4981 s
+    PASS  constrained  19 of 19 items passed, 4982 s
+    PASS  sdc          21 of 21 items passed, 4982 s
+    PASS  power        4 of 4 items passed, 5484 s

@@ -17,8 +17,8 @@ Closed
   final netlist, the outline fixed at 257.31 x 514.62 um and held by the
   locked limits and ``scripts/check_floorplan.py``.
 * On final-4, the route of run eco-8 (flow of commit 40b1504), the whole
-  sign-off run signoff-7 passes every check it reached but slack (see
-  runs/signoff.rst for the verdict): setup at every corner in both modes
+  sign-off run signoff-7 passes every check it reached but slack (it was
+  stopped before routing, ir, goals and record reported, runs/signoff.rst): setup at every corner in both modes
   (worst +4.4 ps at func SS), hold in func (worst +7.3 ps at FF), the
   electrical limits, rtl and equiv on the final netlist, gatesim, drc, lvs
   and the rest. The own checks all pass on it, reset_x on the final

@@ -6,71 +6,57 @@ and writes for 4 physical functions and up to 4,092 virtual functions, keeps
 their registers in a template store and 16 SEC-DED state banks, and sends FLR,
 Bus Master Enable, MSI-X and VF Enable events to the rest of the controller.
 It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
-100 MHz APB port for firmware.
+100 MHz APB port for firmware. The integration notes are doc/integration.rst;
+the RTL is frozen at commit 988731e, with each change since in
+doc/interface.rst (section RTL freeze).
 
-![routed layout](runs/route.png)
+<img src="runs/route.png" alt="routed layout of run final-4" width="240">
 
-The picture shows the complete route of run final-3 (commit b63db83,
-after the two ECO rounds of run eco-5): 16 state banks in two tiers of eight along the north and south
-edges, facing in pairs across four channels, with their logic at the hub
-end of each channel, and the hub band between the tiers with the template
-macros, the PF register file and the issue logic.
+The routed layout of run final-4: 16 state banks in two tiers of eight along
+the north and south edges, their logic at the hub end of each channel, and
+the hub band between the tiers with the template macros, the PF register
+file and the issue logic.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst) and the commit of its flow.
-Setup, hold and clock slew come from run signoff-6 (slack, clocks and
-electrical only) on final-3, the route of an empty build through the ECO
-stage inside `make` (flow of commit b63db83, RTL of commit b42ece4); the
-other sign-off figures come from run signoff-4, sign-off without its
-function group on the complete route of run final-2 (flow of commit
-4964a97, ECO round off). Timing rests on the SRAMs' typical-only
-Liberty, so it is an estimate on the paths to and from the macros.
+The figures come from run signoff-7, a whole sign-off run on the database of
+run final-4, whose stages ran on the flow of commits 6c09e28 (clock tree,
+global and detailed route, ECO round 1) and 40b1504 (ECO round 2, final
+stage) over the placement of run empty-2 (commit 6345616), RTL of commit
+b42ece4 (runs/runs.rst, runs/closure.rst). It is not yet the one `make
+signoff` from an empty build that the release needs. Timing rests on the
+SRAMs' typical-only Liberty, so paths to and from the macros are estimates.
 
-| target | required | measured | status |
-|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | -47.5 ps at func SS, 6 endpoints, after the ECO stage inside `make` (run signoff-6 on final-3, commit b63db83); -59.4 ps without the ECO round (signoff-4) | open |
-| hold | FF, 8 ps uncertainty, the SRAMs' 50 ps | -10.8 ps at FF, 4 endpoints (signoff-6 on final-3) | open |
-| clock slew | 60 ps at TT | met on final-3: the clocks check passes, with the leaf nets split by location (commits 39f14c9 and 2932018, run signoff-6) | met on final-3 |
-| routing, DRC, LVS | a route to the router's end, no marker, no short or open | pass on final-2 (signoff-4); route-8 also ends with no marker (47 min) | met on final-2 |
-| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL (run function-1) and on both netlists of final-2 (run gatesim-1), runs/latency.rst | met |
-| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`, run signoff-2 goals) | met |
-| per-bank spine slack at SS | all positive | worst +64.0 ps (channel 0 return) on final-2, runs/bank_paths.txt | met |
-| SLVT share | at most 25% of cells | 0.0% (final-2 and eco-1) | met |
-| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | met |
-| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | met |
-| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on final-2's netlist | met |
-| static IR drop | 3% per rail | 2.35%, 16.4 mV (signoff-4) | met |
-| power | estimate | 109.9 mW at TT on the workload, 100.5 mW of it in the SRAM models (signoff-4) | reported |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 18 of 20; 100% of lines, 99.8% of branches (in CI) | met |
-| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,569 after the clock tree and global-route repair (run grt-15) | estimate corrected in doc/plan.rst |
-| sign-off | SIGNOFF PASS | not signed off: slack open on final-3 (signoff-6, slack, clocks and electrical only: clocks and electrical pass); the last whole run is signoff-4 on final-2 | open |
+| target | required | measured | run | status |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +4.4 ps at func SS; met at every corner in both modes | signoff-7 | met |
+| hold | 8 ps uncertainty, the SRAMs' 50 ps | func: +7.3 ps at FF; shift: one endpoint, -4.2 ps at FF and -1.0 ps at TT | signoff-7 | open |
+| clock slew | 60 ps at TT | 13 of 13 items pass | signoff-7 | met |
+| slew, capacitance, fanout | the kit's limits at SS | 13 of 13 items pass | signoff-7 | met |
+| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the router's last pass (eco-8 round 2); the routing check had not reported when the run was stopped; drc 3 of 3, lvs 7 of 7 | signoff-7 | met on final-2 (signoff-4), not judged on final-4 |
+| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-7 | met |
+| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-7 | met |
+| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-2 | met |
+| per-bank spine slack at SS | all positive | worst +77.0 ps, channel 0 return (runs/bank_paths.txt) | final-4 | met |
+| SLVT share | at most 25% of cells | 0.0% | final-4 | met |
+| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | final-4 | met |
+| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | final-4 | met |
+| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | final-4 | met |
+| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | final-4 | met |
+| static IR drop | 3% per rail | 2.35%, 16.4 mV; not reached on final-4 | signoff-4 (final-2) | met on final-2 |
+| power | estimate | 109.9 mW at TT on the workload, 100.5 mW of it in the SRAM models; the power check passes on final-4 | signoff-4 (final-2), signoff-7 | reported |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 18 of 20; 100% of lines, 99.8% of branches | CI | met |
+| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,293 after the ECO rounds | final-4 | estimate corrected in doc/plan.rst |
+| sign-off | SIGNOFF PASS | no verdict: slack open on one shift hold endpoint; ir, routing, goals and record had not reported when the run was stopped | signoff-7 | open |
 
-## Status
+## Closed and open
 
-Not signed off. Closed: the specification, RTL, bench, models, constraints,
-scan, outline, every layout and logic check of sign-off on the complete
-route of final-2 (routing, DRC, LVS, rtl, equiv, IR, power, run signoff-4),
-and clock slew and the electrical limits on final-3, the first database
-through the ECO stage inside `make` (run signoff-6, commit b63db83). Open:
-setup (-47.5 ps) and hold (-10.8 ps) after the ECO rounds, whose full
-reroute does not converge (runs eco-5, probe-1 and eco-7 in
-runs/closure.rst), a `make signoff` from an empty build, and release 1.0.
-Details are in runs/status.rst; each open item has its row in
-signoff/pending.
-
-## RTL freeze
-
-The RTL is frozen at commit 988731e (doc/interface.rst, section RTL freeze).
-Three changes have been made since, each with its reason recorded there: the
-side-effect counters' reset (commit 1546970), a register stage on the APB
-read of the PF registers and the removal of three constant station
-registers (commit b42ece4).
-The die is 257.31 um wide and 514.62 um high. `req_`, `sts_`, `clk` and
-`rst_n` are on the west edge, `cpl_` and `evt_` on the east edge, `apb_`,
-`pclk` and `presetn` on the north edge, and `scan_en`, `test_mode`,
-`scan_in[7:0]` and `scan_out[7:0]` on the south edge. A later RTL change needs a
-reason from a report, a review or a failing test.
+Not signed off. On final-4 every sign-off check that signoff-7 reached
+passes except slack, which misses on one shift-mode hold endpoint: the
+flow's hold repair does not yet time the APB inputs as the shift mode
+does. Open besides: one `make signoff` from an empty build on one commit,
+and release 1.0 (doc/release.rst). runs/status.rst gives the detail;
+signoff/pending has the open row.
 
 ## Building and testing
 
@@ -100,8 +86,7 @@ ends with a line of passed and failed checks.
 
 Each stage writes its database into `build/simeulue_cse/` and is run again
 only when the content of its inputs changes. `build/` may be a link to a
-folder elsewhere; every result is rebuilt from the committed files. `make signoff` has not yet been run
-through from an empty `build/`.
+folder elsewhere; every result is rebuilt from the committed files.
 
 ## Tools
 
