@@ -42,7 +42,7 @@ Open
   shift pass, where the shift mode times them on the core clock through
   the APB clock multiplexer; that pass needs the shift mode's port budget.
 * ``make signoff`` has not been run through from an empty ``build/`` on
-  one commit. This session's stages ran from empty-2's placement: clock
+  one commit. The stages of runs cts-17 to final-4 ran from empty-2's placement: clock
   tree 19.4 min, global route and repair 26.5, detailed route 55, ECO
   rounds 60 and 52, final stage, stream and picture 6; from an empty
   build, synthesis to detailed placement take about 16 min more (run
