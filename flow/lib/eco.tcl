@@ -31,8 +31,11 @@ set block [ord::get_db_block]
 
 # misses on the routed wires
 set setup [sta::worst_slack -max -corner slow]
-set hold [sta::worst_slack -min -corner fast]
-puts [format "eco round %d: before, setup %.1f ps, hold %.1f ps" $round $setup $hold]
+set layout_hold [sta::worst_slack -min -corner fast]
+set shift_hold [shift_hold_slack]
+set hold [expr {min($layout_hold, $shift_hold)}]
+puts [format "eco round %d: before, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps" $round $setup \
+    $layout_hold $shift_hold]
 if {!$eco(enabled) || ($setup >= 0 && $hold >= 0)} {
     puts "eco round $round: nothing to repair (enabled $eco(enabled))"
     write_db $output.odb
@@ -92,8 +95,8 @@ repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns) \
     -skip_pin_swap -skip_gate_cloning
 repair_hold $eco(hold_margin) $eco(hold_buffer_percent) $eco(setup_margin)
-puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps (new nets on placement estimates)" $round \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (new nets on placement estimates)" \
+    $round [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [shift_hold_slack]]
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalised, so that only those move.
@@ -210,6 +213,6 @@ extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
 write_spef $output.spef
 read_spef -corner slow $output.spef
 read_spef -corner fast $output.spef
-puts [format "eco round %d: after the route, setup %.1f ps, hold %.1f ps" $round \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+puts [format "eco round %d: after the route, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps" $round \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [shift_hold_slack]]
 report_stage 5_3_eco_$round
