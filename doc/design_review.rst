@@ -332,8 +332,13 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        function group 2 h 16 min at six jobs (run signoff-4). ``make
        signoff`` from an empty build has not been timed to its end; a
        whole sign-off run at fourteen jobs had reached power at 5,484 s
-       when it was stopped (run signoff-7), so by these figures ``make
-       signoff`` comes to about 5 h 30 min.
+       when it was stopped (run signoff-7). Run release-1, ``make
+       signoff`` from an empty build on commit eb2b95d, took 3 h 46 min to
+       the end of ECO round 1 (synthesis to detailed placement 25 min,
+       clock tree 27, global route 39, detailed route 63, ECO round 1 71)
+       and then stopped in round 2 on GRT-0703, so by its times the whole
+       comes to about 7 h 15 min, over the aim; the ECO rounds that take
+       every wire off are the largest part (runs/closure.rst).
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

@@ -107,7 +107,10 @@ Release 1.0 is not complete. These items are open.
      - Not signed off. Run signoff-7 on final-4 passes every check that it
        reached but slack (runs/signoff.rst), where one shift-mode hold
        endpoint misses by 4.2 ps at FF (``apb_pwdata[28]`` into
-       ``apb.held_wdata[28]_reg``).
+       ``apb.held_wdata[28]_reg``). The flow of commit eb2b95d
+       repairs that path; its run from an empty build, release-1, stopped
+       in ECO round 2 on GRT-0703 and made no final database
+       (runs/closure.rst).
    * - read-back
      - The views of run final-3 were written and read back (run views-1);
        those of the release database are not.

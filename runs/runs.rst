@@ -809,3 +809,80 @@ routing.rst and closure.rst.
      - 78,293
      - 
      - stopped by hand after 105 min (routing, ir, goals and record not reported); 24 checks pass, slack open
+   * - probe-2
+     - final-4's database and extraction, the shift-mode procedures of commit eb2b95d in a layout session, 8 threads
+     - timing probe
+     - +4.4
+     - 
+     - +7.3; -11.0 in shift-mode timing (apb_pwdata[28])
+     - 
+     - 
+     - 78,293
+     - 
+     - 8 min
+   * - release-1
+     - ``make signoff SIGNOFF_ARGS="--record -j 14"`` from an empty build in a fresh clone of commit eb2b95d, 8 threads
+     - synthesis to detailed placement
+     - 0.0
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 66,118
+     - 
+     - 25 min (synthesis 3.8, floorplan 6.7, placement and scan 14.5), CI beside it
+   * - release-1
+     - the same run, 8 threads
+     - clock tree
+     - 0.0
+     - 0.0
+     - -7.0
+     - 
+     - 
+     - 77,216
+     - 
+     - 27.0 min
+   * - release-1
+     - the same run, 8 threads
+     - global route
+     - -16.0
+     - -0.081
+     - +2.5
+     - 0
+     - 
+     - 77,938
+     - 
+     - 39.2 min
+   * - release-1
+     - the same run, 12 threads
+     - detailed route, passes 0 to 6
+     - -32.3 (router's extraction)
+     - -0.284
+     - -23.8; shift-mode -7.1
+     - 
+     - 21,605, 2,240, 1,275, 19, 5, 5 and 0 after passes 0 to 6
+     - 77,938
+     - 
+     - 63.0 min
+   * - release-1
+     - the same run, 12 threads
+     - ECO round 1, every wire taken off
+     - -66.4 (+10.1 before routing)
+     - -0.627
+     - +1.7; shift-mode +6.4
+     - 
+     - 0 after pass 6
+     - 78,508
+     - 
+     - 71.3 min (router 58.5)
+   * - release-1
+     - the same run, 12 threads
+     - ECO round 2, stopped by an error
+     - -66.4 before repair
+     - 
+     - +1.7; shift-mode +6.4 before repair
+     - 
+     - 
+     - 78,508
+     - 
+     - 6 min: GRT-0703 in setup repair; ``make`` ended with status 2 after 3 h 52 min

@@ -37,16 +37,16 @@ Open
 ----
 
 * Slack in shift mode: one hold endpoint, ``apb_pwdata[28]`` into
-  ``apb.held_wdata[28]_reg``, misses by 4.2 ps at FF and 1.0 ps at TT
-  (signoff-7). The flow's hold repair times the APB inputs on pclk in its
-  shift pass, where the shift mode times them on the core clock through
-  the APB clock multiplexer; that pass needs the shift mode's port budget.
-* ``make signoff`` has not been run through from an empty ``build/`` on
-  one commit. The stages of runs cts-17 to final-4 ran from empty-2's placement: clock
-  tree 19.4 min, global route and repair 26.5, detailed route 55, ECO
-  rounds 60 and 52, final stage, stream and picture 6; from an empty
-  build, synthesis to detailed placement take about 16 min more (run
-  empty-2).
+  ``apb.held_wdata[28]_reg``, misses by 4.2 ps at FF and 1.0 ps at TT on
+  final-4 (signoff-7). Commit eb2b95d gives the shift pass of the flow's
+  hold repair the shift mode's budget on the APB ports (run probe-2), and
+  run release-1 on that commit met shift-mode hold on the flow's
+  extraction after ECO round 1 (+6.4 ps); no sign-off run has judged it.
+* ``make signoff`` from an empty ``build/`` on one commit has not run to
+  its end. Run release-1 (commit eb2b95d) stopped in ECO round 2 on
+  GRT-0703 after 3 h 52 min, with setup at -66.4 ps after round 1, and
+  by its stage times the whole run comes to about 7 h 15 min
+  (runs/closure.rst).
 * Release 1.0 (doc/release.rst) is not made: its views, read-back,
   integration tables and latency table wait for the database of that run,
   and doc/integration_tables.rst still comes from the clock tree database

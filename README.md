@@ -52,11 +52,15 @@ SRAMs' typical-only Liberty, so paths to and from the macros are estimates.
 ## Closed and open
 
 Not signed off. On final-4 every sign-off check that signoff-7 reached
-passes except slack, which misses on one shift-mode hold endpoint: the
-flow's hold repair does not yet time the APB inputs as the shift mode
-does. Open besides: one `make signoff` from an empty build on one commit,
-and release 1.0 (doc/release.rst). runs/status.rst gives the detail;
-signoff/pending has the open row.
+passes except slack, which misses on one shift-mode hold endpoint. Commit
+eb2b95d makes the flow's hold repair time the APB ports as the shift mode
+does (run probe-2); run release-1, `make signoff` from an empty build on
+that commit, met shift-mode hold on the flow's extraction after ECO round
+1 but stopped in round 2 on GRT-0703 (setup -66.4 ps after round 1), so no
+database of that commit has been signed off. Open besides: a `make
+signoff` from an empty build that fits the run-time aim (about 7 h 15 min
+by release-1's stage times), and release 1.0 (doc/release.rst).
+runs/status.rst gives the detail; signoff/pending has the open row.
 
 ## Building and testing
 
