@@ -126,7 +126,7 @@ $(BUILD)/objects/route.stamp: FORCE $(BUILD)/5_1_grt.odb
 	$(call stamp,$@,design libraries routing layout route droute,$(FLOW_LIB)/detail_route.tcl $(STAGE_TCL) $(BUILD)/5_1_grt.odb $(LAYOUT_SDC))
 
 $(BUILD)/objects/eco.stamp: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$@,design libraries routing place layout route droute eco legalise,$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/legalise.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(LAYOUT_SDC))
+	$(call stamp,$@,design libraries routing place layout route droute eco legalise,$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/spef_keep.py $(FLOW_LIB)/legalise.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(LAYOUT_SDC))
 
 $(BUILD)/objects/final.stamp: FORCE $(BUILD)/5_3_eco.odb
 	$(call stamp,$@,design libraries routing layout route fill,$(FLOW_LIB)/final.tcl $(STAGE_TCL) $(BUILD)/5_3_eco.odb $(LAYOUT_SDC))
@@ -175,15 +175,26 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
 
 # ECO rounds on the routed database, each from the one before with its own
 # extraction (flow/lib/eco.tcl). Like the detailed route, they run alone at
-# the router's pinned thread count.
+# the router's pinned thread count. Each round repairs in one session and
+# routes in the next; a route try that ends with status 3 found a pin
+# without access point, and the round is routed again in a new session with
+# that net's wires off too, up to eco(route_tries) tries. A round whose
+# input meets timing writes its output in the repair session.
 $(BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/objects/eco.stamp
-	rm -f $(BUILD)/5_3_eco_*.odb $(BUILD)/5_3_eco_*.spef
+	rm -f $(BUILD)/5_3_eco_*.odb $(BUILD)/5_3_eco_*.spef $(BUILD)/5_3_eco_*.access
 	rounds=$$($(SETTINGS) eco | awk '$$1 == "eco(rounds)" {print $$2}'); \
-	test -n "$$rounds" || { echo "error: eco(rounds) is not set"; exit 1; }; \
+	tries=$$($(SETTINGS) eco | awk '$$1 == "eco(route_tries)" {print $$2}'); \
+	test -n "$$rounds" -a -n "$$tries" || { echo "error: eco(rounds) or eco(route_tries) is not set"; exit 1; }; \
 	for round in $$(seq 1 $$rounds); do \
-	  FLOW_ECO_ROUND=$$round timeout $(ECO_ROUND_LIMIT) $(OPENROAD) -log $(BUILD)/logs/5_3_eco_$$round.log $(FLOW_LIB)/eco.tcl || \
-	    { status=$$?; echo "error: ECO round $$round failed (status $$status, 124 is over $(ECO_ROUND_LIMIT))"; exit 1; }; \
+	  try=0; \
+	  while [ ! -f $(BUILD)/5_3_eco_$$round.odb ]; do \
+	    [ $$try -le $$tries ] || { echo "error: ECO round $$round wrote no database in $$try sessions"; exit 1; }; \
+	    FLOW_ECO_ROUND=$$round FLOW_ECO_TRY=$$try timeout $(ECO_ROUND_LIMIT) $(OPENROAD) \
+	      -log $(BUILD)/logs/5_3_eco_$$round-$$try.log $(FLOW_LIB)/eco.tcl; status=$$?; \
+	    if [ $$status -eq 0 ] || { [ $$status -eq 3 ] && [ $$try -lt $$tries ]; }; then try=$$((try + 1)); continue; fi; \
+	    echo "error: ECO round $$round session $$try failed (status $$status, 124 is over $(ECO_ROUND_LIMIT), 3 a pin without access point)"; exit 1; \
+	  done; \
 	done; \
 	cp $(BUILD)/5_3_eco_$$rounds.odb $@
 

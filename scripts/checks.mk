@@ -27,12 +27,12 @@ check-selftest:
 	    SCAN_NETLIST=$(SCAN_NETLIST) CHECK_LIBRARIES=$(CHECK_LIBRARIES) bash scripts/check_selftest.sh
 
 # sign-off
-# Every stage to GDS and the hand-off views, then the sign-off run and the
-# project's own checks on the routed database. The run's verdict and each
-# check's outcome are summed up at the end.
+# Every stage to GDS, then the sign-off run, and beside it the hand-off views
+# with their read-back and the project's own checks on the routed database.
+# The run's verdict and each check's outcome are summed up at the end.
 .PHONY: signoff own-checks
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/route.png views
+signoff: $(BUILD)/6_final.gds $(BUILD)/route.png
 	bash scripts/signoff_all.sh
 
 own-checks:

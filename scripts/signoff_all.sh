@@ -1,7 +1,7 @@
 #!/bin/bash
 # Sign-off run and the project's own checks on the routed block; --own skips
-# the sign-off run. The own checks run beside the sign-off run, each with its
-# own log. SIGNOFF_ARGS adds options to the sign-off run (for example
+# the sign-off run. The own checks and the hand-off views run beside the
+# sign-off run, each with its own log. SIGNOFF_ARGS adds options to the sign-off run (for example
 # --record for the run that writes runs/signoff.csv, or -j CORES).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -33,8 +33,16 @@ own_checks() {
     step reset_x_netlist env RESET_X_WORK=$build/reset_x_netlist bash scripts/reset_x.sh $build/6_final.v
 }
 
+# The hand-off views and their read-back, beside the sign-off run, which
+# does not read them.
+hand_off() {
+    step views make --no-print-directory views views-check THREADS=4
+}
+
 own_checks > "$logs/own_checks.log" 2>&1 &
 own=$!
+hand_off > "$logs/own_views_outer.log" 2>&1 &
+views=$!
 
 # sign-off run
 verdict="not run"
@@ -46,11 +54,12 @@ if [ "${1:-}" != "--own" ]; then
 fi
 
 wait "$own"
-cat "$logs/own_checks.log"
+wait "$views"
+cat "$logs/own_checks.log" "$logs/own_views_outer.log"
 echo "sign-off: $verdict"
 cat "$outcomes"
 failed=$(grep -c -v '^pass' "$outcomes")
-[ "$(wc -l < "$outcomes")" -eq 6 ] || { echo "own checks: $(wc -l < "$outcomes") of 6 outcomes recorded"; failed=$((failed + 1)); }
+[ "$(wc -l < "$outcomes")" -eq 7 ] || { echo "own checks: $(wc -l < "$outcomes") of 7 outcomes recorded"; failed=$((failed + 1)); }
 case $verdict in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"not run") ;;
     *) failed=$((failed + 1)) ;;

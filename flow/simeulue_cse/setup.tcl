@@ -198,22 +198,23 @@ foreach flavour {L R} {
 # Rounds on the detailed route's own extraction, which gave the same worst
 # setup (-59.4 ps) and hold (-21.4 ps) as sign-off on run final-2. Slew and
 # capacitance are repaired first, then setup with a margin for the wires of
-# the rerouted nets, then hold in both modes. The first round on final-2's
-# route (run eco-1) ended at -67.7 ps of setup on one path, where a hold
-# cell drove a long wire that it had been repaired without, and -13.8 ps of
-# hold, so a second round repairs on the first round's extraction. Each
-# round routes again from the guides with every wire taken off (reroute
-# all, see flow/lib/eco.tcl), so the hold margin is 8 ps rather than the 5
-# of repair before routing. In run eco-5 the routed rounds ended 50 to 60
-# ps below the setup that repair counted, mostly from pin swaps (run
-# probe-1, flow/lib/eco.tcl), and repair timed its new nets without wires;
-# with neither, round 2 of run eco-8 met setup (+4.4 ps) and hold (+7.3
-# ps) on its extraction. reroute near keeps the wires away from the
-# changed cells (radius in um).
+# the rerouted nets, then hold in both modes. A later round repairs what
+# the new wires of the round before change; a round whose input meets
+# setup and hold writes it out unchanged. With every wire taken off and
+# routed again (eco(reroute) all), a round took 60 to 71 min, 58 of them in
+# the router, and moved the worst setup path by tens of ps: +10.1 ps before
+# the route and -66.4 ps after it in round 1 of run release-1. The rounds
+# therefore take off only the wires of the nets that the round touched
+# (eco(reroute) touched, see flow/lib/eco.tcl). A route that stops on a pin
+# without access point is tried again with that net's wires off too, up to
+# eco(route_tries) tries. reroute near also takes off the wires of every
+# net on a cell within eco(reroute_radius) um of a changed cell.
 set eco(enabled) 1
-set eco(rounds) 2
+set eco(rounds) 3
 set eco(setup_margin) 10
 set eco(hold_margin) 8
-set eco(reroute) all
+set eco(reroute) touched
 set eco(reroute_radius) 5
+set eco(route_tries) 4
 set eco(hold_buffer_percent) 5
+set eco(hold_passes) 3
