@@ -338,7 +338,16 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        clock tree 27, global route 39, detailed route 63, ECO round 1 71)
        and then stopped in round 2 on GRT-0703, so by its times the whole
        comes to about 7 h 15 min, over the aim; the ECO rounds that take
-       every wire off are the largest part (runs/closure.rst).
+       every wire off are the largest part (runs/closure.rst). The ECO
+       rounds now take off only the touched nets' wires: a round took
+       48 min on release-1's route (run eco-9: repair 9, route 34), and
+       ``make signoff`` runs the views and their read-back beside the
+       sign-off run instead of before it. By those times (2 h 34 min to
+       the detailed route, about 2 h of sign-off) ``make signoff`` comes
+       to about 5 h 30 min when one ECO round of 48 min meets timing, and
+       to about 7 h 40 min when the stage runs all three rounds of about
+       70 min (run eco-11), so it is still over the aim, and no run from
+       an empty build has yet confirmed it.
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

@@ -72,9 +72,9 @@ order.
    * - command
      - does
    * - ``make signoff``
-     - runs every stage to the stream and the layout picture, writes the
-       views, then runs the sign-off run on both modes and the project's own
-       checks beside it
+     - runs every stage to the stream and the layout picture, then the
+       sign-off run on both modes, with the views, their read-back and the
+       project's own checks beside it
    * - ``make integration-tables``
      - reads the views back (``make views-check``), which writes
        ``build/simeulue_cse/views/read_back.rpt`` and the clock insertion
@@ -109,8 +109,10 @@ Release 1.0 is not complete. These items are open.
        endpoint misses by 4.2 ps at FF (``apb_pwdata[28]`` into
        ``apb.held_wdata[28]_reg``). The flow of commit eb2b95d
        repairs that path; its run from an empty build, release-1, stopped
-       in ECO round 2 on GRT-0703 and made no final database
-       (runs/closure.rst).
+       in ECO round 2 on GRT-0703 and made no final database. The ECO
+       rounds of the following commit avoid that error and keep the
+       untouched wires, but have not met setup on release-1's route (runs
+       eco-9 to eco-11, signoff-8, runs/closure.rst).
    * - read-back
      - The views of run final-3 were written and read back (run views-1);
        those of the release database are not.

@@ -886,3 +886,69 @@ routing.rst and closure.rst.
      - 78,508
      - 
      - 6 min: GRT-0703 in setup repair; ``make`` ended with status 2 after 3 h 52 min
+   * - eco-9
+     - release-1's detailed route, ECO round 1 of this commit's script without the parasitics restore (wires of the touched nets only, no buffer removal), 12 threads, in a build folder of its own
+     - ECO round 1
+     - -62.2 (+10.1 before routing)
+     - -0.552
+     - +1.6; shift-mode +8.0
+     - 
+     - 4,567, 99, 44 and 0 after passes 0 to 3
+     - 78,509
+     - 
+     - 48 min (repair 9, route 34 of which pin access 6, extraction 3)
+   * - eco-10
+     - release-1's ECO round 1 database, round 2 of the same script, 3 threads
+     - ECO round 2
+     - -41.2 (+10.0 before routing)
+     - -0.220
+     - +1.8; shift-mode +8.4
+     - 
+     - 831, 24, 18 and 0 after passes 0 to 3
+     - 78,595
+     - 
+     - route 115 min at 3 threads; no GRT-0703 in repair; the session stopped in its report after the extraction (its script file was replaced while it ran)
+   * - probe-3
+     - round 1's repair replayed on release-1's route, with and without the routed parasitics read back after each step, 1 and 2 threads
+     - timing probe
+     - +143.5 on the PF register write in repair's timing against +72.6 routed; +9.6 worst with the parasitics back
+     - 
+     - -20.8 with the parasitics back after one hold pass (+8.0 in repair's timing)
+     - 
+     - 
+     - 
+     - 
+     - 12 to 50 min a replay (beside other runs)
+   * - final-5
+     - eco-9's database, the final stage and stream of this commit run by hand
+     - fill, extraction, GDS
+     - -62.2 (flow's extraction)
+     - -0.552
+     - +1.6
+     - 
+     - 
+     - 78,509
+     - 
+     - 10 min (beside a repair session)
+   * - eco-11
+     - release-1's detailed route, ECO round 1 of commit ba2d6dd's script (routed parasitics read back after each repair step), 12 threads, in a build folder of its own
+     - ECO round 1
+     - -17.1 (+9.6 before routing)
+     - -0.045
+     - +1.6; shift-mode +8.0
+     - 
+     - 4,484, 107, 51 and 0 after passes 0 to 3
+     - 78,526
+     - 
+     - repair session 26 min beside other runs, detailed route 40 min
+   * - signoff-8
+     - final-5, ``signoff run signoff/simeulue_cse.toml -j 11`` in a clone of eco-9's working copy
+     - sign-off
+     - -62.2 (func SS, 19 endpoints)
+     - -0.552
+     - met at every corner in both modes
+     - 
+     - lvs, grid and drc pass
+     - 78,509
+     - 
+     - sdc done at 1 h 53 min; routing, ir, power, goals and the verdict not read (the run's folder was lost)

@@ -41,11 +41,20 @@ Open
   final-4 (signoff-7). Commit eb2b95d gives the shift pass of the flow's
   hold repair the shift mode's budget on the APB ports (run probe-2), and
   run release-1 on that commit met shift-mode hold on the flow's
-  extraction after ECO round 1 (+6.4 ps); no sign-off run has judged it.
+  extraction after ECO round 1 (+6.4 ps). Sign-off met it on final-5,
+  eco-9's database of release-1's route (run signoff-8), where every hold
+  item passed in both modes and setup missed by 62.2 ps.
 * ``make signoff`` from an empty ``build/`` on one commit has not run to
   its end. Run release-1 (commit eb2b95d) stopped in ECO round 2 on
-  GRT-0703 after 3 h 52 min, with setup at -66.4 ps after round 1, and
-  by its stage times the whole run comes to about 7 h 15 min
+  GRT-0703 after 3 h 52 min, with setup at -66.4 ps after round 1. The
+  ECO rounds now take no buffer out (run eco-10 repaired release-1's
+  round-1 database with no GRT-0703), take off only the touched nets'
+  wires (48 min a round against 71, run eco-9) and read the routed
+  parasitics back after each repair step (runs probe-3 and eco-11). Round
+  1 of eco-11 ended at -17.1 ps of setup with hold met (+1.6 ps, shift
+  +8.0 ps); its hold repair did not converge on the restored parasitics
+  (-20.8, -31.4, -20.8 ps over three passes), and no round has yet met
+  setup and hold on its own extraction from release-1's route
   (runs/closure.rst).
 * Release 1.0 (doc/release.rst) is not made: its views, read-back,
   integration tables and latency table wait for the database of that run,

@@ -52,15 +52,21 @@ SRAMs' typical-only Liberty, so paths to and from the macros are estimates.
 ## Closed and open
 
 Not signed off. On final-4 every sign-off check that signoff-7 reached
-passes except slack, which misses on one shift-mode hold endpoint. Commit
-eb2b95d makes the flow's hold repair time the APB ports as the shift mode
-does (run probe-2); run release-1, `make signoff` from an empty build on
-that commit, met shift-mode hold on the flow's extraction after ECO round
-1 but stopped in round 2 on GRT-0703 (setup -66.4 ps after round 1), so no
-database of that commit has been signed off. Open besides: a `make
-signoff` from an empty build that fits the run-time aim (about 7 h 15 min
-by release-1's stage times), and release 1.0 (doc/release.rst).
-runs/status.rst gives the detail; signoff/pending has the open row.
+passes except slack, which misses on one shift-mode hold endpoint. Since
+then the flow's hold repair times the APB ports as the shift mode does
+(commit eb2b95d), and the ECO rounds take off only the touched nets'
+wires, take no buffer out (the cause of the GRT-0703 stop of run
+release-1) and read the routed parasitics back after each repair step.
+On release-1's detailed route one such round took 48 min against 71 but
+still ended at -62.2 ps of setup (run eco-9), because repair had timed
+the sized nets on placement estimates (run probe-3); with the routed
+parasitics read back the round ended at -17.1 ps of setup, +1.6 ps of
+hold and +8.0 ps of shift-mode hold (run eco-11, commit ba2d6dd's
+script, runs/closure.rst). Sign-off on eco-9's database (run signoff-8)
+met hold in both modes at every corner, shift included. Open besides: a
+`make signoff` from an empty build that meets timing and fits the
+run-time aim, and release 1.0 (doc/release.rst). runs/status.rst gives
+the detail; signoff/pending has the open row.
 
 ## Building and testing
 
@@ -78,7 +84,7 @@ ends with a line of passed and failed checks.
 | `make place` | synthesis, floorplan, pins, power grid, global placement, scan insertion and detailed placement into `build/simeulue_cse/` |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the clock trees, global route with repair, detailed route, the ECO rounds on the routed wires, fill and extraction, the GDS stream |
 | `make views` | the hand-off views in `build/simeulue_cse/views/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks (`scripts/signoff_all.sh`) |
+| `make signoff` | every stage to GDS, then the whole sign-off run, with the hand-off views, their read-back and the project's own checks beside it (`scripts/signoff_all.sh`) |
 | `make bench` | the function group of the sign-off command |
 | `make model` | the Murphi models (outside CI, about 90 s) |
 | `make cases` | regenerates the reference model's case files in `tests/cases/` |
