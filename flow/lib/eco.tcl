@@ -34,33 +34,6 @@ proc open_round {odb} {
     set_dont_use $layout(dont_use)
 }
 
-# The placement regions have done their work once the cells are placed:
-# the round drops them, so that a cell that repair adds or resizes takes
-# the nearest free site, inside a channel region or not. With the regions
-# kept, a region cell that finds no site near it makes the legaliser take
-# up every cell of that region and place them all again from the region's
-# edges, and it then names whichever cell it cannot place (DPL-0017 on an
-# unchanged bank flop in the global-route repair of run empty-2). Round 1
-# of run eco-4 stopped on DPL-0017, and its retry did not end in
-# 3 h 40 min.
-proc drop_regions {} {
-    set block [ord::get_db_block]
-    set cells 0
-    set dropped 0
-    foreach group [$block getGroups] {
-        foreach inst [$group getInsts] {
-            $group removeInst $inst
-            incr cells
-        }
-        odb::dbGroup_destroy $group
-    }
-    foreach region [$block getRegions] {
-        odb::dbRegion_destroy $region
-        incr dropped
-    }
-    puts "eco: $dropped placement regions dropped, $cells cells were in them"
-}
-
 # Each signal and clock net's pins, as a sorted list of instance and pin
 # names with the location of each instance and, with MASTERS, its master,
 # by net name. Without the masters, a net whose entry repair leaves as it

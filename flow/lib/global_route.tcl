@@ -26,6 +26,7 @@ report_stage 5_1_grt_pre_repair
 # Repair works inside an incremental route, so that only the nets it and
 # the legaliser touch are routed again.
 set start [clock seconds]
+drop_regions
 set masters [cell_masters]
 global_route -start_incremental
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)

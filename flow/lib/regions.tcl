@@ -36,3 +36,34 @@ proc join_regions {} {
     }
     puts "join_regions: $joined cells joined a region"
 }
+
+# The placement regions have done their work once the cells are placed:
+# the global-route repair and the ECO rounds drop them, so that a cell that
+# repair adds or resizes takes the nearest free site, inside a channel
+# region or not. With the regions kept, a region cell that finds no site
+# near it makes the legaliser take up every cell of that region and place
+# them all again from the region's edges, and it then names whichever cell
+# it cannot place (DPL-0017 on an unchanged bank flop in the global-route
+# repair of run empty-2). Round 1 of run eco-4 stopped on DPL-0017, and its
+# retry did not end in 3 h 40 min. In the global-route repair of run
+# release-2, DPL-0017 named an unchanged bank flop, the second retry set
+# 679 cells within 30 um free and the legaliser moved cells by up to
+# 64.5 um; the stage ended at -58.6 ps of setup and -41.9 ps of hold,
+# against +20.1 ps of setup in repair's own timing.
+proc drop_regions {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set dropped 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+            incr cells
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+        incr dropped
+    }
+    puts "drop_regions: $dropped placement regions dropped, $cells cells were in them"
+}
