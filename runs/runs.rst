@@ -952,3 +952,80 @@ routing.rst and closure.rst.
      - 78,509
      - 
      - sdc done at 1 h 53 min; routing, ir, power, goals and the verdict not read (the run's folder was lost)
+   * - release-2
+     - ``make signoff SIGNOFF_ARGS="-j 11"`` from an empty build in a fresh clone of commit ba2d6dd, 8 threads, alone on the machine
+     - synthesis to detailed placement
+     - 0.0
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 66,118
+     - 
+     - 13.5 min (synthesis 1.6, floorplan 3.4, placement and scan 8.5)
+   * - release-2
+     - the same run, 8 threads
+     - clock tree
+     - 0.0
+     - 0.0
+     - -7.0
+     - 
+     - 
+     - 77,216
+     - 
+     - 14.8 min
+   * - release-2
+     - the same run, 8 threads
+     - global route
+     - -58.6 (+20.1 in repair's timing)
+     - -0.138
+     - -41.9
+     - 0
+     - 
+     - 77,789
+     - 
+     - 16.2 min; DPL-0017 on an unchanged region flop in legalisation, two retries, cells moved up to 64.5 um
+   * - release-2
+     - the same run, 12 threads
+     - detailed route, passes 0 to 8
+     - -60.5 (router's extraction)
+     - -0.294
+     - -62.0 (scan enable SE pins); shift-mode -14.6
+     - 
+     - 21,682, 2,385, 1,321, 32, 6, 5, 5, 5 and 0 after passes 0 to 8
+     - 77,789
+     - 
+     - 23.7 min (router 21.4)
+   * - release-2
+     - the same run, 12 threads
+     - ECO round 1
+     - +1.6 after repair, parasitics restored
+     - 
+     - -29.0 after repair (SE pins); shift-mode -32.8
+     - 
+     - 6,271 and 199 after passes 0 and 1
+     - 
+     - 
+     - repair 9.7 min; route try 1 ended with DRT-1231 after 880 s and the run was stopped there
+   * - probe-4
+     - release-2's detailed route, placement estimate against extraction of each signal net's wire capacitance, 2 threads
+     - parasitics probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 min
+   * - probe-5
+     - release-2's detailed route, repair calls that change nothing after the SPEF is read, with the placement and the detailed_routing estimator source, 2 threads
+     - timing probe
+     - -60.5 before and after
+     - 
+     - -62.0 before and after
+     - 
+     - 
+     - 
+     - 
+     - 5 min; the detailed_routing source crashed in setup repair
