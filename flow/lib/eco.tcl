@@ -86,7 +86,7 @@ proc restore_routed {spef before tag} {
     read_spef -increment -corner fast $kept
     file delete $kept
     puts [format "eco: %d nets made or reconnected keep their estimates, the others their routed parasitics; setup %.1f ps, hold %.1f ps" \
-        [llength $changed] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+        [llength $changed] [sta::worst_slack -max -corner slow] [hold_slack]]
 }
 
 # Takes the wires of NETS off; returns how many had wires.
@@ -133,7 +133,7 @@ if {$try == 0} {
 
     # misses on the routed wires
     set setup [sta::worst_slack -max -corner slow]
-    set layout_hold [sta::worst_slack -min -corner fast]
+    set layout_hold [hold_slack]
     set shift_hold [shift_hold_slack]
     set hold [expr {min($layout_hold, $shift_hold)}]
     puts [format "eco round %d: before, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps" $round $setup \
@@ -188,10 +188,10 @@ if {$try == 0} {
     for {set pass 1} {$pass <= $eco(hold_passes)} {incr pass} {
         repair_hold $eco(hold_margin) $eco(hold_buffer_percent) $eco(setup_margin)
         restore_routed $input.spef $connections hold_$pass
-        if {[sta::worst_slack -min -corner fast] >= 0 && [shift_hold_slack] >= 0} break
+        if {[hold_slack] >= 0 && [shift_hold_slack] >= 0} break
     }
     puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (new nets on placement estimates)" \
-        $round [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [shift_hold_slack]]
+        $round [sta::worst_slack -max -corner slow] [hold_slack] [shift_hold_slack]]
 
     # Cells that the repair left as they were are locked while the new and
     # resized ones are legalised, so that only those move.
@@ -344,5 +344,5 @@ write_spef $output.spef
 read_spef -corner slow $output.spef
 read_spef -corner fast $output.spef
 puts [format "eco round %d: after the route, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps" $round \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [shift_hold_slack]]
+    [sta::worst_slack -max -corner slow] [hold_slack] [shift_hold_slack]]
 report_stage 5_3_eco_$round

@@ -78,10 +78,10 @@ proc layout_timing {} {
     set_case_analysis 0 [get_ports test_mode]
     unset_case_analysis [get_ports scan_en]
 }
-# worst hold slack at the fast corner in the shift mode
+# worst hold slack in the shift mode, over the slow and the fast corner
 proc shift_hold_slack {} {
     shift_timing
-    set slack [sta::worst_slack -min -corner fast]
+    set slack [hold_slack]
     layout_timing
     return $slack
 }

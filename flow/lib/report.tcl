@@ -1,11 +1,17 @@
-# Stage report at the slow corner, with the fast corner's hold
+# Stage report: setup at the slow corner, hold at the worse of the slow and
+# the fast corner. On the detailed route of run release-2 hold read
+# -43.3 ps at the fast corner and -77.3 ps at the slow one
+# (g_channel[1].g_bank[0].bank.input_keep[12]_reg/D), which sign-off
+# checks too.
 
 proc report_stage {stage} {
     set file $::build/reports/$stage.timing.rpt
     tee -file $file -quiet {report_checks -path_delay max -corner slow -group_path_count 10 \
         -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1}
-    tee -file $file -append -quiet {report_checks -path_delay min -corner fast -group_path_count 3 \
-        -format full_clock_expanded -digits 1}
+    foreach corner {fast slow} {
+        tee -file $file -append -quiet [list report_checks -path_delay min -corner $corner -group_path_count 3 \
+            -format full_clock_expanded -digits 1]
+    }
     tee -file $file -append -quiet {report_wns -digits 1}
     tee -file $file -append -quiet {report_tns -digits 1}
     tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -25,8 +31,8 @@ proc report_stage {stage} {
     set share [expr {$total ? 100.0 * $slvt / $total : 0}]
     set wns [expr {min(0.0, [sta::worst_slack -max -corner slow])}]
     set tns [sta::total_negative_slack -max -corner slow]
-    set hold [sta::worst_slack -min -corner fast]
-    set summary [format "%s: setup wns %.1f ps, tns %.1f ps (slow); hold worst %.1f ps (fast); %d cells, SLVT %.1f%%" \
+    set hold [hold_slack]
+    set summary [format "%s: setup wns %.1f ps, tns %.1f ps (slow); hold worst %.1f ps (slow and fast); %d cells, SLVT %.1f%%" \
         $stage $wns $tns $hold $total $share]
     puts $summary
     set out [open $file a]
@@ -67,4 +73,9 @@ proc report_units {file} {
         puts $out [format "%-40s %10.1f %8d %12.1f" $unit $worst $failing $total]
     }
     close $out
+}
+
+# worst hold slack over the slow and the fast corner
+proc hold_slack {} {
+    return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 }
