@@ -1029,3 +1029,36 @@ routing.rst and closure.rst.
      - 
      - 
      - 5 min; the detailed_routing source crashed in setup repair
+   * - probe-6
+     - release-2's detailed route, round 1's repair session with the layout constraints of commit b640842 and every net estimated again before each restore, 2 threads
+     - ECO repair probe
+     - +1.6 after repair, parasitics restored
+     - 
+     - -14.0 after repair; shift-mode -32.8
+     - 
+     - 
+     - 
+     - 
+     - 15 min
+   * - probe-7
+     - the same with the restore as committed (control), 2 threads
+     - ECO repair probe
+     - +1.6 after repair, parasitics restored
+     - 
+     - -14.0 after repair; shift-mode -32.8
+     - 
+     - 
+     - 
+     - 
+     - 15 min
+   * - probe-8
+     - release-2's detailed route, hold at each corner, 2 threads
+     - timing probe
+     - 
+     - 
+     - -77.3 at the slow corner, -43.3 at the fast one
+     - 
+     - 
+     - 
+     - 
+     - 3 min
