@@ -1062,3 +1062,124 @@ routing.rst and closure.rst.
      - 
      - 
      - 3 min
+   * - release-3
+     - ``make signoff SIGNOFF_ARGS="-j 11"`` from an empty build in a fresh clone of commit b640842, 8 threads
+     - synthesis to detailed placement
+     - 0.0
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 66,118
+     - 
+     - 10.9 min (synthesis 2.2, floorplan 2.9, placement and scan 5.9), with release-2's last ECO route beside it
+   * - release-3
+     - the same run, 8 threads
+     - clock tree
+     - 0.0
+     - 0.0
+     - -7.0
+     - 
+     - 
+     - 77,216
+     - 
+     - 15.1 min
+   * - release-3
+     - the same run, 8 threads
+     - global route
+     - 0.0
+     - 0.0
+     - +4.5 (fast corner)
+     - 0
+     - 
+     - 77,930
+     - 
+     - 19.2 min; regions dropped, no legalisation retry, largest move 21.1 um
+   * - release-3
+     - the same run, 12 threads
+     - detailed route, passes 0 to 6
+     - -44.2 (router's extraction)
+     - -0.177
+     - -17.5 at FF, -30.9 at SS (probe-8's script); shift-mode -12.5
+     - 
+     - 21,271, 2,254, 1,273, 39, 7, 7 and 0 after passes 0 to 6
+     - 77,930
+     - 
+     - 23.0 min (router 21.0)
+   * - release-3
+     - the same run, 12 threads
+     - ECO round 1
+     - -7.9 (+2.7 before routing)
+     - -0.028
+     - +6.5 at FF; shift-mode -0.1
+     - 
+     - 0 after the last pass of try 2
+     - 78,490
+     - 
+     - 38 min: repair 10.5, route try 1 ended with DRT-1231 on an SE pin after 509 s, try 2 routed in 943 s
+   * - release-3
+     - the same run, 12 threads
+     - ECO round 2
+     - +0.1 (+0.9 before routing)
+     - 0.0
+     - +6.7 at FF, +13.7 at SS (probe-8's script); shift-mode +8.3
+     - 
+     - 242, 21, 7 and 0 after passes 0 to 3
+     - 78,509
+     - 
+     - 23.5 min: repair 7.3, route 13.7 (821 s)
+   * - release-3
+     - the same run
+     - ECO round 3, final stage, GDS and layout picture
+     - +0.1; nothing to repair
+     - 0.0
+     - +6.7
+     - 
+     - 
+     - 78,509
+     - 
+     - round 3 1.7 min, final 3.6 min, GDS 0.4 min, picture 0.2 min; 2 h 16 min from the empty build to the sign-off run
+   * - probe-9
+     - release-3's detailed route, delay cells before each endpoint under 8 ps of hold (``mend_hold``), 2 threads
+     - ECO repair probe
+     - -48.4 after (-44.2 before)
+     - 
+     - -30.9 at SS and -17.5 at FF before, +13.7 and +6.3 after (384 cells); shift-mode -12.5 before, +8.1 after (8 cells)
+     - 
+     - 
+     - 
+     - 
+     - 5 min
+   * - probe-10
+     - release-3's detailed route, round 1's repair session with one hold pass and one ``mend_hold`` pass, 2 threads
+     - ECO repair probe
+     - +2.7 after repair, parasitics restored
+     - 
+     - -6.4 after repair (81 delay cells), shift-mode +8.1
+     - 
+     - 
+     - 
+     - 
+     - 15 min
+   * - probe-11
+     - the same with a repair call that changes nothing before each restore, 2 threads
+     - ECO repair probe
+     - +2.7 after repair, parasitics restored
+     - 
+     - -6.4 after repair, as probe-10
+     - 
+     - 
+     - 
+     - 
+     - 15 min
+   * - probe-12
+     - the same as probe-10 with ``mend_hold`` repeated on the restored parasitics until hold is met, 2 threads
+     - ECO repair probe
+     - +2.7 after repair, parasitics restored
+     - 
+     - +7.8 after repair (81 and then 5 delay cells), shift-mode +8.1
+     - 
+     - 
+     - 
+     - 
+     - 15 min
