@@ -89,6 +89,61 @@ proc restore_routed {spef before tag} {
         [llength $changed] [sta::worst_slack -max -corner slow] [hold_slack]]
 }
 
+# Pins of the endpoints whose hold slack is under MARGIN at either corner.
+proc hold_endpoints {margin} {
+    set pins {}
+    foreach corner {fast slow} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                -group_path_count 5000 -endpoint_path_count 1] {
+            lappend pins [get_full_name [get_property $end endpoint]]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# A delay cell before each endpoint whose hold slack is under MARGIN, the
+# smallest of layout(hold_cells) that meets it without taking the pin's
+# setup slack under SETUP_MARGIN; an endpoint whose setup slack is already
+# under SETUP_MARGIN is left and named. On release-3's detailed route this
+# took hold from -30.9 ps at SS and -17.5 ps at FF to +13.7 and +6.3 ps
+# with 384 cells, and shift-mode hold from -12.5 to +8.1 ps with 8 more
+# (run probe-9). Returns the number of cells.
+proc mend_hold {margin setup_margin} {
+    global layout
+    # HB1 to HB4 by name, the shortest delay first
+    set cells [lsort $layout(hold_cells)]
+    set mended 0
+    set left {}
+    foreach name [hold_endpoints $margin] {
+        set pin [get_pins $name]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $margin} continue
+        if {$setup < $setup_margin} {
+            lappend left [format "%s (hold %.1f, setup %.1f ps)" $name $hold $setup]
+            continue
+        }
+        set inst [insert_buffer -load_pins $pin -buffer_cell [lindex $cells 0] \
+            -buffer_name mend_hold -net_name mend_hold]
+        set kept [lindex $cells 0]
+        foreach cell [lrange $cells 1 end] {
+            if {[get_property $pin slack_min] >= $margin} break
+            replace_cell $inst $cell
+            if {[get_property $pin slack_max] < $setup_margin} {
+                replace_cell $inst $kept
+                break
+            }
+            set kept $cell
+        }
+        incr mended
+        if {[get_property $pin slack_min] < $margin} {
+            lappend left [format "%s (hold %.1f ps with %s)" $name [get_property $pin slack_min] $kept]
+        }
+    }
+    puts "mend_hold: $mended delay cells, [llength $left] endpoints left[expr {[llength $left] ? ": [join [lrange $left 0 9] {; }]" : ""}]"
+    return $mended
+}
+
 # Takes the wires of NETS off; returns how many had wires.
 proc destroy_wires {nets} {
     set destroyed 0
@@ -189,6 +244,21 @@ if {$try == 0} {
         repair_hold $eco(hold_margin) $eco(hold_buffer_percent) $eco(setup_margin)
         restore_routed $input.spef $connections hold_$pass
         if {[hold_slack] >= 0 && [shift_hold_slack] >= 0} break
+    }
+    # Hold repair leaves endpoints that it reports as met in its own timing
+    # and that miss on the restored parasitics; further passes add nothing
+    # (runs probe-6, probe-7 and release-3). Each of them gets a delay cell
+    # before its pin (mend_hold), in both modes, and again on the restored
+    # parasitics until hold is met there, up to eco(mend_passes) times: one
+    # pass on release-3's route met hold in its own timing and read -6.4 ps
+    # on the restored parasitics (run probe-10).
+    for {set pass 1} {$pass <= $eco(mend_passes)} {incr pass} {
+        if {[hold_slack] >= 0 && [shift_hold_slack] >= 0} break
+        mend_hold $eco(hold_margin) $eco(setup_margin)
+        shift_timing
+        mend_hold $eco(hold_margin) $eco(setup_margin)
+        layout_timing
+        restore_routed $input.spef $connections mend_$pass
     }
     puts [format "eco round %d: after repair, setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (new nets on placement estimates)" \
         $round [sta::worst_slack -max -corner slow] [hold_slack] [shift_hold_slack]]

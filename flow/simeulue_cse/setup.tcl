@@ -218,3 +218,10 @@ set eco(reroute_radius) 5
 set eco(route_tries) 4
 set eco(hold_buffer_percent) 5
 set eco(hold_passes) 3
+# Delay cells for the hold endpoints that repair leaves (mend_hold,
+# flow/lib/eco.tcl), off: the rounds of run release-3 met hold without
+# them. In round 1 of that run and in probes 6 and 7, hold passes 2 and 3
+# added no cell; with two mend passes after one hold pass, round 1's repair
+# met hold on the restored parasitics (+7.8 ps, run probe-12), but no such
+# round has been routed.
+set eco(mend_passes) 0
