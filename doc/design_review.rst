@@ -342,12 +342,15 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        rounds now take off only the touched nets' wires: a round took
        48 min on release-1's route (run eco-9: repair 9, route 34), and
        ``make signoff`` runs the views and their read-back beside the
-       sign-off run instead of before it. By those times (2 h 34 min to
-       the detailed route, about 2 h of sign-off) ``make signoff`` comes
-       to about 5 h 30 min when one ECO round of 48 min meets timing, and
-       to about 7 h 40 min when the stage runs all three rounds of about
-       70 min (run eco-11), so it is still over the aim, and no run from
-       an empty build has yet confirmed it.
+       sign-off run instead of before it. Run release-3, ``make signoff``
+       from an empty build on commit b640842, reached the sign-off run in
+       2 h 16 min (synthesis to detailed placement 11 min, clock tree 15,
+       global route 19, detailed route 23, ECO rounds 63, final stage,
+       stream and picture 5), and its sign-off run at 13 jobs (signoff-9)
+       had reported every check but routing, goals and record after
+       1 h 6 min. The whole is therefore about 3 h 30 min, inside the aim,
+       once signoff-9's last checks have reported; that time is not yet on
+       record (runs/signoff.rst).
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

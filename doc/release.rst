@@ -99,30 +99,28 @@ Release 1.0 is not complete. These items are open.
    * - item
      - state
    * - routed database
-     - The best routed database is that of run final-4: route-11 with the
-       two ECO rounds of run eco-8, no marker after either, setup and hold
-       met on the flow's extraction. Its stages ran on the commits that the
-       runs table names, not in one ``make signoff`` from an empty build.
+     - The best routed database is that of run release-3, ``make
+       signoff`` from an empty build on commit b640842: no marker after
+       ECO round 2, setup and hold met on the flow's extraction.
    * - sign-off
-     - Not signed off. Run signoff-7 on final-4 passes every check that it
-       reached but slack (runs/signoff.rst), where one shift-mode hold
-       endpoint misses by 4.2 ps at FF (``apb_pwdata[28]`` into
-       ``apb.held_wdata[28]_reg``). The flow of commit eb2b95d
-       repairs that path; its run from an empty build, release-1, stopped
-       in ECO round 2 on GRT-0703 and made no final database. The ECO
-       rounds of the following commit avoid that error and keep the
-       untouched wires, but have not met setup on release-1's route (runs
-       eco-9 to eco-11, signoff-8, runs/closure.rst).
+     - Not signed off. Run signoff-9 on release-3's database passes every
+       check that it had reported but electrical, where one pin,
+       ``clkbuf_0_clk/A``, is 3.6 ps over the 320 ps slew limit at SS,
+       and slack, whose only failure was its stale pending row (now
+       removed); setup (+0.1 ps) and hold (+6.7 ps) are met in both modes
+       at every corner (runs/signoff.rst). ``--release`` and the tag wait
+       for SIGNOFF PASS.
    * - read-back
-     - The views of run final-3 were written and read back (run views-1);
-       those of the release database are not.
+     - The views of release-3's database were written and read back (run
+       views-2, runs/closure.rst).
    * - generated tables
-     - The layout tables of the integration notes come from the database
-       that their first lines name, not from the release database, and are
-       made again by ``make integration-tables``.
+     - doc/integration_tables.rst comes from release-3's final database
+       and its read-back; the latency table (runs/latency.rst) and the
+       spine table (runs/bank_paths.txt) from the same run.
    * - power and IR drop
-     - The figures in the integration notes are those of run signoff-2 and
-       will be replaced by the release sign-off run's.
+     - The IR drop in the integration notes is signoff-9's (2.39%,
+       16.7 mV); the power figure is that of run signoff-2 until the
+       release sign-off run reports it.
    * - SRAM views
      - The kit's SRAM Liberty is typical only, so every arc through a state
        bank or a template macro, and the macro power, are estimates.

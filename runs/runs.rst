@@ -1183,3 +1183,25 @@ routing.rst and closure.rst.
      - 
      - 
      - 15 min
+   * - views-2
+     - release-3's final database, ``make views views-check THREADS=4`` beside its sign-off step
+     - views and read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,529 in the netlist
+     - 
+     - about 20 min (beside the sign-off run)
+   * - signoff-9
+     - release-3's build, ``signoff run signoff/simeulue_cse.toml --record -j 13`` (the sign-off step again with ``--record``)
+     - sign-off
+     - +0.1 (func SS)
+     - 0.0
+     - +6.7 at FF, +13.7 at SS, both modes
+     - 
+     - drc and lvs pass
+     - 78,509
+     - 
+     - every check but routing, goals and record reported after 1 h 6 min; electrical fails on one slew pin

@@ -338,3 +338,99 @@ Verdict lines as printed (cut at 124 characters)::
     PASS  constrained  19 of 19 items passed, 4982 s
     PASS  sdc          21 of 21 items passed, 4982 s
     PASS  power        4 of 4 items passed, 5484 s
+
+Run signoff-9 on release-3's database
+-------------------------------------
+
+Run release-3 is ``make signoff SIGNOFF_ARGS="-j 11"`` from an empty build
+in a fresh clone of commit b640842. Its sign-off step started 2 h 16 min
+after the empty build and was stopped after 13 min (size, structure,
+design, bench, coverage, equiv, placement, crossings, gatesim and mutants
+had passed), because it ran without ``--record``, so that its record check
+would have compared its figures with those of run signoff-2. The own
+checks and the views beside it ran to their end: floorplan, slvt,
+bank_paths, views, scan_shift, reset_x and reset_x_netlist pass (run
+views-2 in runs/closure.rst). Run signoff-9 is ``signoff run
+signoff/simeulue_cse.toml --record -j 13`` (signoff 1.6d) on the same
+build, started at 21:49. What it reported, with each check's time from its
+start::
+
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  bench        16 of 16 items passed, 105 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  gatesim      24 of 24 items passed, 438 s
+    PASS  mutants      2 of 2 items passed, 478 s
+    PASS  rtl          7 of 7 items passed, 532 s
+    PASS  grid         7 of 7 items passed, 834 s
+    PASS  placement    4 of 4 items passed, 860 s
+    PASS  crossings    7 of 7 items passed, 1140 s
+    PASS  drc          3 of 3 items passed, 1450 s
+    PASS  lvs          7 of 7 items passed, 1827 s
+    PASS  power        4 of 4 items passed, 1978 s
+    FAIL  electrical   11 of 13 items passed, 2482 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_0_clk/A 0.3236 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst clkbuf_0_clk/A 0.3236 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2485 s
+    FAIL  slack        36 of 37 items passed, 2487 s
+            fail pending/*: nothing fails under the pending row simeulue_cse:slack: remove the row
+    PASS  corners      11 of 11 items passed, 2487 s
+    PASS  exceptions   3 of 3 items passed, 3370 s
+    PASS  constrained  19 of 19 items passed, 3370 s
+    PASS  clocks       13 of 13 items passed, 3370 s
+    PASS  sdc          21 of 21 items passed, 3370 s
+    PASS  ir           2 of 2 items passed, 3611 s
+    PASS  macros       11 of 11 items passed, 3611 s
+
+Every timing item of slack passes; the one failure is the pending row of
+the shift-mode hold miss of final-4, which nothing holds any more, and the
+row is removed. The worst slack in the run's reports
+(``build/signoff/simeulue_cse/timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +0.1
+     - +13.7
+   * - func
+     - TT
+     - +127.1
+     - +13.0
+   * - func
+     - FF
+     - +167.5
+     - +6.7
+   * - shift
+     - SS
+     - +1,558.6
+     - +13.7
+   * - shift
+     - TT
+     - +1,664.1
+     - +13.0
+   * - shift
+     - FF
+     - +1,723.0
+     - +6.7
+
+The worst setup endpoint is ``pf_regs.existence_pending[0]_reg`` at func
+SS, as on the flow's extraction. The static IR drop is 2.39% (16.7 mV) on
+VDD. electrical fails on the input of the clock tree's root buffer
+``clkbuf_0_clk`` (BUFx12), which stands at the block's centre (x 126.3
+um) while the ``clk`` pin is on the west edge (x 0, y 257.2 um, M4): the
+port's net is 126 um long and is driven by the constraints' driving cell
+(BUFx2), and no stage of the flow buffers it. A buffer beside the port,
+placed after the tree is built, would drive that wire; it has not been
+run. signoff/pending holds the row. routing, goals and record had not
+reported when this record was written, so the run has no verdict on
+record here; with electrical failing and not pending it cannot end in
+SIGNOFF PASS.

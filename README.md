@@ -10,63 +10,53 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 the RTL is frozen at commit 988731e, with each change since in
 doc/interface.rst (section RTL freeze).
 
-<img src="runs/route.png" alt="routed layout of run final-4" width="240">
+<img src="runs/route.png" alt="routed layout of run release-3" width="240">
 
-The routed layout of run final-4: 16 state banks in two tiers of eight along
-the north and south edges, their logic at the hub end of each channel, and
-the hub band between the tiers with the template macros, the PF register
-file and the issue logic.
+The routed layout of run release-3: 16 state banks in two tiers of eight
+along the north and south edges, their logic at the hub end of each
+channel, and the hub band between the tiers with the template macros, the
+PF register file and the issue logic.
 
 ## Targets and results
 
-The figures come from run signoff-7, a whole sign-off run on the database of
-run final-4, whose stages ran on the flow of commits 6c09e28 (clock tree,
-global and detailed route, ECO round 1) and 40b1504 (ECO round 2, final
-stage) over the placement of run empty-2 (commit 6345616), RTL of commit
-b42ece4 (runs/runs.rst, runs/closure.rst). It is not yet the one `make
-signoff` from an empty build that the release needs. Timing rests on the
-SRAMs' typical-only Liberty, so paths to and from the macros are estimates.
+The figures come from run release-3, `make signoff` from an empty build in
+a fresh clone of commit b640842, whose sign-off step was run again with
+`--record -j 13` as run signoff-9 on the same build (runs/signoff.rst,
+runs/closure.rst). Timing rests on the SRAMs' typical-only Liberty, so
+paths to and from the macros are estimates.
 
 | target | required | measured | run | status |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +4.4 ps at func SS; met at every corner in both modes | signoff-7 | met |
-| hold | 8 ps uncertainty, the SRAMs' 50 ps | func: +7.3 ps at FF; shift: one endpoint, -4.2 ps at FF and -1.0 ps at TT | signoff-7 | open |
-| clock slew | 60 ps at TT | 13 of 13 items pass | signoff-7 | met |
-| slew, capacitance, fanout | the kit's limits at SS | 13 of 13 items pass | signoff-7 | met |
-| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the router's last pass (eco-8 round 2); the routing check had not reported when the run was stopped; drc 3 of 3, lvs 7 of 7 | signoff-7 | met on final-2 (signoff-4), not judged on final-4 |
-| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-7 | met |
-| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-7 | met |
-| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-2 | met |
-| per-bank spine slack at SS | all positive | worst +77.0 ps, channel 0 return (runs/bank_paths.txt) | final-4 | met |
-| SLVT share | at most 25% of cells | 0.0% | final-4 | met |
-| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | final-4 | met |
-| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`, CI) | final-4 | met |
-| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | final-4 | met |
-| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | final-4 | met |
-| static IR drop | 3% per rail | 2.35%, 16.4 mV; not reached on final-4 | signoff-4 (final-2) | met on final-2 |
-| power | estimate | 109.9 mW at TT on the workload, 100.5 mW of it in the SRAM models; the power check passes on final-4 | signoff-4 (final-2), signoff-7 | reported |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30 and 18 of 20; 100% of lines, 99.8% of branches | CI | met |
-| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,293 after the ECO rounds | final-4 | estimate corrected in doc/plan.rst |
-| sign-off | SIGNOFF PASS | no verdict: slack open on one shift hold endpoint; ir, routing, goals and record had not reported when the run was stopped | signoff-7 | open |
+| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +0.1 ps at func SS (`pf_regs.existence_pending[0]_reg`); met at every corner in both modes | signoff-9 | met |
+| hold | 8 ps uncertainty, the SRAMs' 50 ps | +6.7 ps at FF, +13.7 ps at SS, in func and shift | signoff-9 | met |
+| clock slew | 60 ps at TT | 13 of 13 items pass | signoff-9 | met |
+| slew, capacitance, fanout | the kit's limits at SS | one pin over: `clkbuf_0_clk/A` at 323.6 ps against 320 ps, both modes | signoff-9 | open |
+| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the last pass of ECO round 2; drc 3 of 3, lvs 7 of 7 | release-3, signoff-9 | met (routing check: see runs/signoff.rst) |
+| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-9 | met |
+| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-9 | met |
+| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-9 | met |
+| per-bank spine slack at SS | all positive | worst +61.3 ps, channel 0 return (runs/bank_paths.txt) | release-3 | met |
+| SLVT share | at most 25% of cells | 0.0% of 78,509 | release-3 | met |
+| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | release-3 | met |
+| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`) | release-3 | met |
+| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | release-3 | met |
+| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | release-3 | met |
+| static IR drop | 3% per rail | 2.39%, 16.7 mV on VDD | signoff-9 | met |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | mutants and coverage pass | signoff-9, CI | met |
+| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,509 after the ECO rounds | release-3 | estimate corrected in doc/plan.rst |
+| run time | `make signoff` from an empty build within about 5 h | 2 h 16 min to the sign-off run; signoff-9 at 13 jobs past 1 h 6 min (runs table) | release-3, signoff-9 | see runs/signoff.rst |
+| sign-off | SIGNOFF PASS | not signed off: electrical fails on the one slew pin above, and slack fails only because its pending row has nothing left to hold | signoff-9 | open |
 
 ## Closed and open
 
-Not signed off. On final-4 every sign-off check that signoff-7 reached
-passes except slack, which misses on one shift-mode hold endpoint. Since
-then the flow's hold repair times the APB ports as the shift mode does
-(commit eb2b95d), and the ECO rounds take off only the touched nets'
-wires, take no buffer out (the cause of the GRT-0703 stop of run
-release-1) and read the routed parasitics back after each repair step.
-On release-1's detailed route one such round took 48 min against 71 but
-still ended at -62.2 ps of setup (run eco-9), because repair had timed
-the sized nets on placement estimates (run probe-3); with the routed
-parasitics read back the round ended at -17.1 ps of setup, +1.6 ps of
-hold and +8.0 ps of shift-mode hold (run eco-11, commit ba2d6dd's
-script, runs/closure.rst). Sign-off on eco-9's database (run signoff-8)
-met hold in both modes at every corner, shift included. Open besides: a
-`make signoff` from an empty build that meets timing and fits the
-run-time aim, and release 1.0 (doc/release.rst). runs/status.rst gives
-the detail; signoff/pending has the open row.
+Not signed off. On release-3's database every sign-off check that
+signoff-9 reported passes except electrical (one clock root pin 3.6 ps
+over the SS slew limit, on the port net that the flow leaves unbuffered)
+and slack, whose timing items all pass and whose pending row is now
+removed. Setup and hold are met in both modes at every corner. Open: the
+clock port's net, a sign-off run that ends in SIGNOFF PASS on one commit,
+then `--release` and the v1.0 tag (doc/release.rst). runs/status.rst
+gives the detail; signoff/pending has the open row.
 
 ## Building and testing
 
