@@ -347,10 +347,10 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        2 h 16 min (synthesis to detailed placement 11 min, clock tree 15,
        global route 19, detailed route 23, ECO rounds 63, final stage,
        stream and picture 5), and its sign-off run at 13 jobs (signoff-9)
-       had reported every check but routing, goals and record after
-       1 h 6 min. The whole is therefore about 3 h 30 min, inside the aim,
-       once signoff-9's last checks have reported; that time is not yet on
-       record (runs/signoff.rst).
+       took 1 h 11 min to its verdict, so the whole took 3 h 28 min,
+       inside the aim. The sign-off step of that ``make signoff`` was
+       stopped after 13 min and run again with ``--record``, which that
+       time leaves out (runs/signoff.rst).
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

@@ -103,8 +103,8 @@ Release 1.0 is not complete. These items are open.
        signoff`` from an empty build on commit b640842: no marker after
        ECO round 2, setup and hold met on the flow's extraction.
    * - sign-off
-     - Not signed off. Run signoff-9 on release-3's database passes every
-       check that it had reported but electrical, where one pin,
+     - Not signed off. Run signoff-9 on release-3's database (SIGNOFF FAIL)
+       passes every check but electrical, where one pin,
        ``clkbuf_0_clk/A``, is 3.6 ps over the 320 ps slew limit at SS,
        and slack, whose only failure was its stale pending row (now
        removed); setup (+0.1 ps) and hold (+6.7 ps) are met in both modes
@@ -118,9 +118,8 @@ Release 1.0 is not complete. These items are open.
        and its read-back; the latency table (runs/latency.rst) and the
        spine table (runs/bank_paths.txt) from the same run.
    * - power and IR drop
-     - The IR drop in the integration notes is signoff-9's (2.39%,
-       16.7 mV); the power figure is that of run signoff-2 until the
-       release sign-off run reports it.
+     - The IR drop (2.39%, 16.7 mV) and power (110.2 mW at TT on the
+       workload) in the integration notes are signoff-9's.
    * - SRAM views
      - The kit's SRAM Liberty is typical only, so every arc through a state
        bank or a template macro, and the macro power, are estimates.

@@ -1204,4 +1204,4 @@ routing.rst and closure.rst.
      - drc and lvs pass
      - 78,509
      - 
-     - every check but routing, goals and record reported after 1 h 6 min; electrical fails on one slew pin
+     - 1 h 11 min (4,282 s); SIGNOFF FAIL: 25 pass, electrical fails on one slew pin, slack on its stale pending row

@@ -383,6 +383,10 @@ start::
     PASS  sdc          21 of 21 items passed, 3370 s
     PASS  ir           2 of 2 items passed, 3611 s
     PASS  macros       11 of 11 items passed, 3611 s
+    PASS  routing      6 of 6 items passed, 4267 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL simeulue_cse (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Every timing item of slack passes; the one failure is the pending row of
 the shift-mode hold miss of final-4, which nothing holds any more, and the
@@ -430,7 +434,8 @@ um) while the ``clk`` pin is on the west edge (x 0, y 257.2 um, M4): the
 port's net is 126 um long and is driven by the constraints' driving cell
 (BUFx2), and no stage of the flow buffers it. A buffer beside the port,
 placed after the tree is built, would drive that wire; it has not been
-run. signoff/pending holds the row. routing, goals and record had not
-reported when this record was written, so the run has no verdict on
-record here; with electrical failing and not pending it cannot end in
-SIGNOFF PASS.
+run. signoff/pending holds the row. The run took 4,282 s (1 h 11 min)
+and wrote runs/signoff.csv (setup +0.084 ps, hold +6.653 ps, 110.2 mW at
+TT on the workload, 12,943 um2 of standard cells, 1.43 m of wire). With
+the stopped first try left out, ``make signoff`` from the empty build to
+this verdict took 3 h 28 min.

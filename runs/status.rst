@@ -22,7 +22,7 @@ Closed
   detailed route, two ECO rounds that meet setup (+0.1 ps) and hold on
   the flow's extraction, round 3 with nothing to repair, and the final
   stage. Its sign-off run, signoff-9 (the sign-off step run again with
-  ``--record``), passes every check that it had reported but electrical
+  ``--record``), passes every check but electrical
   and slack: setup and hold at every corner in both modes (worst +0.1 ps
   at func SS, hold +6.7 ps at FF), rtl, equiv, gatesim, drc, lvs, grid,
   ir (2.39%), power, clocks, sdc and the rest (runs/signoff.rst). The own
@@ -43,8 +43,8 @@ Open
   block's centre, which the flow leaves unbuffered (signoff/pending).
 * slack's one failing item in signoff-9 is its stale pending row, now
   removed; every timing item passes.
-* signoff-9's routing, goals and record checks and its verdict were not
-  on record when the run's record was written (runs/signoff.rst).
+* signoff-9's verdict is SIGNOFF FAIL (25 checks pass; slack and
+  electrical fail, as above); routing and goals pass (runs/signoff.rst).
 * Release 1.0 (doc/release.rst): ``--release`` and the ``v1.0`` tag wait
   for a sign-off run that ends in SIGNOFF PASS.
 * ECO hold repair leaves endpoints that it counts as met in its own

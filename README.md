@@ -31,7 +31,7 @@ paths to and from the macros are estimates.
 | hold | 8 ps uncertainty, the SRAMs' 50 ps | +6.7 ps at FF, +13.7 ps at SS, in func and shift | signoff-9 | met |
 | clock slew | 60 ps at TT | 13 of 13 items pass | signoff-9 | met |
 | slew, capacitance, fanout | the kit's limits at SS | one pin over: `clkbuf_0_clk/A` at 323.6 ps against 320 ps, both modes | signoff-9 | open |
-| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the last pass of ECO round 2; drc 3 of 3, lvs 7 of 7 | release-3, signoff-9 | met (routing check: see runs/signoff.rst) |
+| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the last pass of ECO round 2; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | release-3, signoff-9 | met |
 | rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-9 | met |
 | latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-9 | met |
 | throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-9 | met |
@@ -42,15 +42,16 @@ paths to and from the macros are estimates.
 | scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | release-3 | met |
 | reset | no X after reset, RTL and final netlist | `reset_x` passes on both | release-3 | met |
 | static IR drop | 3% per rail | 2.39%, 16.7 mV on VDD | signoff-9 | met |
+| power | estimate | 110.2 mW at TT on the workload, SRAM models included | signoff-9 | reported |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | mutants and coverage pass | signoff-9, CI | met |
 | size | about 50,000 cells (estimate) | 61,936 synthesised, 78,509 after the ECO rounds | release-3 | estimate corrected in doc/plan.rst |
-| run time | `make signoff` from an empty build within about 5 h | 2 h 16 min to the sign-off run; signoff-9 at 13 jobs past 1 h 6 min (runs table) | release-3, signoff-9 | see runs/signoff.rst |
-| sign-off | SIGNOFF PASS | not signed off: electrical fails on the one slew pin above, and slack fails only because its pending row has nothing left to hold | signoff-9 | open |
+| run time | `make signoff` from an empty build within about 5 h | 3 h 28 min: 2 h 16 min to the sign-off run, 1 h 11 min of sign-off at 13 jobs (runs table) | release-3, signoff-9 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical fails on the one slew pin above, and slack only because its pending row had nothing left to hold | signoff-9 | open |
 
 ## Closed and open
 
 Not signed off. On release-3's database every sign-off check that
-signoff-9 reported passes except electrical (one clock root pin 3.6 ps
+signoff-9 ran passes except electrical (one clock root pin 3.6 ps
 over the SS slew limit, on the port net that the flow leaves unbuffered)
 and slack, whose timing items all pass and whose pending row is now
 removed. Setup and hold are met in both modes at every corner. Open: the
