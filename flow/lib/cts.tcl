@@ -84,6 +84,57 @@ foreach {pin root} $macro_clocks {
         [$nearest getName] [ord::dbu_to_microns [expr {max($distance, 0)}]]]
 }
 
+# clock port buffers
+# buffer_ports leaves the clock ports alone, and the builder puts the root
+# buffer at the centre of its sinks, so that the constraints' driving cell
+# drove the whole wire from the pin to the root: clkbuf_0_clk/A at
+# 323.6 ps of slew at SS against the limit of 320 ps, 126 um from the clk
+# pin on the west edge (sign-off run signoff-9, database of run release-3).
+# Each port in cts(port_buffers) gets a buffer of the tree's root size on
+# the core's edge beside its pin, which drives that wire instead. It is
+# named as a tree buffer (clkbuf_port_PORT, with the number that
+# insert_buffer appends), so that the walks above and below and the tree's
+# locking in detailed placement take it as one.
+proc clock_port_buffer {port} {
+    global cts
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock port buffer: no port $port, or no net on it"
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        error "clock port buffer: port $port has no pin shape"
+    }
+    set box [[lindex $pins 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $loads]} {
+        error "clock port buffer: nothing on the net of port $port"
+    }
+    insert_buffer -buffer_cell $cts(root_buffer) -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_port_$port -net_name clkbuf_port_net_$port
+    set iterms [[$bterm getNet] getITerms]
+    set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL"}]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cts(root_buffer)} {
+        error "clock port buffer: port $port drives [llength $iterms] pins after insert_buffer, not one buffer"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock port buffer: %s at (%.1f, %.1f) um drives %d loads of port %s" [$inst getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads] $port]
+}
+foreach port $cts(port_buffers) {
+    clock_port_buffer $port
+}
+
 # propagated clocks
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

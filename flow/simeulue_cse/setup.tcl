@@ -135,6 +135,9 @@ set cts(wire_layer) M5
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(buffers) {BUFx12_ASAP7_75t_L}
 set cts(macro_clock_pin) clk
+# Clock ports whose net to the tree's root gets a buffer beside the pin
+# (flow/lib/cts.tcl): the root stands at the block's centre.
+set cts(port_buffers) {clk}
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 set cts(hold_buffer_percent) 25
