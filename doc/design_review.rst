@@ -321,7 +321,8 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        on this machine (global route 31 min, the router over 5 h, sign-off
        2 h 43 min at six jobs).
      - medium
-     - Open. Stage wall times are in the runs table. From an empty build
+     - Met by run release-4 (below). Stage wall times are in the runs
+       table. From an empty build
        the stages to the routed database take 1 h 49 min (run empty-2:
        clock tree 19 min, global route and repair 21, detailed route 53);
        with the settling rounds and the 20 ps global-route margin the clock
@@ -350,7 +351,13 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        took 1 h 11 min to its verdict, so the whole took 3 h 28 min,
        inside the aim. The sign-off step of that ``make signoff`` was
        stopped after 13 min and run again with ``--record``, which that
-       time leaves out (runs/signoff.rst).
+       time leaves out (runs/signoff.rst). Run release-4, ``make signoff
+       SIGNOFF_ARGS="--record -j 13"`` from an empty build on commit
+       fa616aa, ran uninterrupted to its verdict in 3 h 25 min: 2 h 22 min
+       to the sign-off run (synthesis to detailed placement 11 min, clock
+       tree 14, global route 14, detailed route 23, three ECO rounds 78,
+       final stage, stream and picture 3) and 1 h 3 min of sign-off
+       (signoff-10).
      - runs table
    * - C8
      - No SLVT cell is used, against a cap of 25%.

@@ -88,38 +88,76 @@ drop (``ir_drop_pct``, ``ir_drop_mv``). The read-back and the table
 generator fail on a missing or empty input and on a line they cannot read,
 so a release whose views are incomplete does not pass them.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 1fa6c44, tagged ``v1.0``. Its sign-off run is
+signoff-11, ``signoff run signoff/simeulue_cse.toml --release -j 13``
+(signoff 1.6d) run by ``make signoff SIGNOFF_ARGS="--release -j 13"`` on
+that commit (run release-5): SIGNOFF PASS with the release bars, 28
+checks passed, record 17 of 17, and lock, frozen, antenna, rebuilt,
+levels and faults with nothing to judge (runs/signoff.rst). The own
+checks, the views and their read-back (run views-4) ran beside it and
+pass.
+
+The database is that of run release-4, ``make signoff SIGNOFF_ARGS="--record
+-j 13"`` from an empty build in a fresh clone of commit fa616aa, which took
+3 h 25 min uninterrupted. Its verdict was SIGNOFF FAIL on one item: the
+pending row of an earlier slew miss, under which nothing failed any more.
+Commit 1fa6c44 removes that row and changes nothing else, so release-5
+found every stage of release-4's build up to date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (signoff-11)
+   * - setup
+     - +9.6 ps at func SS, met at every corner in both modes
+   * - hold
+     - +3.4 ps at FF, +14.2 ps at SS, in func and shift
+   * - slew, capacitance
+     - no pin over; worst slew 270.2 ps at SS against 320 ps
+   * - clock slew at TT
+     - 44.0 ps against 60 ps
+   * - static IR drop
+     - 2.54% (17.75 mV) on VDD
+   * - power
+     - 110.3 mW at TT on the workload, 100.5 mW of it in the SRAM models
+   * - routing, DRC, LVS
+     - no marker; drc and lvs pass
+   * - latency
+     - 11 cycles, every bank, on the RTL and both netlists (runs/latency.rst)
+   * - spine slack at SS
+     - worst +71.3 ps, channel 0 return (runs/bank_paths.txt)
+   * - cells
+     - 78,408 standard cells and 20 SRAM macros, 132,417 um2 of die
+
 What is open
 ------------
 
-Release 1.0 is not complete. These items are open.
+signoff/pending is empty. These items stay open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - routed database
-     - The best routed database is that of run release-3, ``make
-       signoff`` from an empty build on commit b640842: no marker after
-       ECO round 2, setup and hold met on the flow's extraction.
-   * - sign-off
-     - Not signed off. Run signoff-9 on release-3's database (SIGNOFF FAIL)
-       passes every check but electrical, where one pin,
-       ``clkbuf_0_clk/A``, is 3.6 ps over the 320 ps slew limit at SS,
-       and slack, whose only failure was its stale pending row (now
-       removed); setup (+0.1 ps) and hold (+6.7 ps) are met in both modes
-       at every corner (runs/signoff.rst). ``--release`` and the tag wait
-       for SIGNOFF PASS.
-   * - read-back
-     - The views of release-3's database were written and read back (run
-       views-2, runs/closure.rst).
-   * - generated tables
-     - doc/integration_tables.rst comes from release-3's final database
-       and its read-back; the latency table (runs/latency.rst) and the
-       spine table (runs/bank_paths.txt) from the same run.
-   * - power and IR drop
-     - The IR drop (2.39%, 16.7 mV) and power (110.2 mW at TT on the
-       workload) in the integration notes are signoff-9's.
+   * - empty build on the release commit
+     - ``make signoff`` from an empty build has been run on fa616aa
+       (release-4), not on 1fa6c44 itself; the two commits differ only in
+       signoff/pending, which no stage reads.
+   * - hold margin
+     - +3.4 ps at FF in both modes
+       (``g_channel[3].g_bank[2].bank.input_set[17]_reg``): met, but thin
+       for a top that times the block flat (doc/integration.rst).
+   * - lock in the release run
+     - N/A, because the run's clone stands outside the folder that holds
+       the locked files; ``signoff lock`` passes in the checkout.
    * - SRAM views
      - The kit's SRAM Liberty is typical only, so every arc through a state
        bank or a template macro, and the macro power, are estimates.
+   * - review rows
+     - C1 (the PF register file's place) and C2 (the derate that the
+       clock insertion costs long paths) stay open
+       (doc/design_review.rst).

@@ -1205,3 +1205,146 @@ routing.rst and closure.rst.
      - 78,509
      - 
      - 1 h 11 min (4,282 s); SIGNOFF FAIL: 25 pass, electrical fails on one slew pin, slack on its stale pending row
+   * - release-4
+     - ``make signoff SIGNOFF_ARGS="--record -j 13"`` from an empty build in a fresh clone of commit fa616aa (clock port buffer), 8 threads
+     - synthesis to detailed placement
+     - 0.0
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 66,118
+     - 
+     - 10.9 min (synthesis 1.8, floorplan 2.8, placement and scan 6.3)
+   * - release-4
+     - the same run, 8 threads
+     - clock tree, with the clock port buffer
+     - 0.0
+     - 0.0
+     - -7.0
+     - 
+     - 
+     - 77,200
+     - 
+     - 14.4 min
+   * - release-4
+     - the same run, 8 threads
+     - global route
+     - 0.0
+     - 0.0
+     - +5.0 (worse of SS and FF)
+     - 0
+     - 
+     - 77,779
+     - 
+     - 13.5 min; regions dropped, no legalisation retry, largest move 19.9 um
+   * - release-4
+     - the same run, 12 threads
+     - detailed route, passes 0 to 6
+     - -45.3 (flow's extraction)
+     - -0.279
+     - -21.7 (worse of SS and FF); shift-mode -5.9
+     - 
+     - 21,290, 2,204, 1,137, 18, 8, 1 and 0 after passes 0 to 6
+     - 77,779
+     - 
+     - 23.4 min (router 18.5)
+   * - release-4
+     - the same run, 12 threads
+     - ECO round 1
+     - -10.2 (+10.2 before routing)
+     - -0.030
+     - +3.4; shift-mode +8.5
+     - 
+     - 4,241, 110, 54, 4, 4 and 0 after passes 0 to 5 of try 2
+     - 78,383
+     - 
+     - 31.9 min: repair 8.7, route try 1 ended with DRT-1231 on an SE pin after 454 s, try 2 routed in 773 s
+   * - release-4
+     - the same run, 12 threads
+     - ECO round 2
+     - -2.5 (+10.0 before routing)
+     - -0.003
+     - +3.4; shift-mode +8.5
+     - 
+     - 401, 8, 4 and 0 after passes 0 to 3
+     - 78,407
+     - 
+     - 23.6 min: repair 6.0, route 14.9 (894 s)
+   * - release-4
+     - the same run, 12 threads
+     - ECO round 3
+     - +9.6 (+11.2 before routing)
+     - 0.0
+     - +3.4; shift-mode +8.5
+     - 
+     - 203, 11, 1 and 0 after passes 0 to 3
+     - 78,408
+     - 
+     - 21.3 min: repair 6.7, route 12.6 (755 s)
+   * - release-4
+     - the same run
+     - final stage, GDS and layout picture
+     - +9.6
+     - 0.0
+     - +3.4
+     - 
+     - 
+     - 78,408
+     - 
+     - final 3.0 min, GDS 0.3 min, picture 0.2 min; 2 h 22 min from the empty build to the sign-off run
+   * - views-3
+     - release-4's final database, ``make views views-check THREADS=4`` beside its sign-off step
+     - views and read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,428 in the netlist
+     - 
+     - about 13 min (beside the sign-off run)
+   * - signoff-10
+     - release-4's sign-off step, ``signoff run signoff/simeulue_cse.toml --record -j 13`` on commit fa616aa
+     - sign-off
+     - +9.6 (func SS)
+     - 0.0
+     - +3.4 at FF, +14.2 at SS, both modes
+     - 
+     - drc and lvs pass
+     - 78,408
+     - 12,927
+     - 1 h 3 min; SIGNOFF FAIL: 26 pass, electrical fails only on the pending row that nothing holds; 3 h 25 min from the empty build
+   * - release-5
+     - ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 1fa6c44 in release-4's clone and build
+     - every stage up to date; sign-off, own checks and views
+     - +9.6 (func SS)
+     - 0.0
+     - +3.4 at FF, +14.2 at SS, both modes
+     - 
+     - 
+     - 78,408
+     - 12,927
+     - 64.5 min
+   * - views-4
+     - release-4's final database, ``make views views-check THREADS=4`` beside signoff-11
+     - views and read-back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,428 in the netlist
+     - 
+     - about 8 min (beside the sign-off run)
+   * - signoff-11
+     - release-5's sign-off run, ``signoff run signoff/simeulue_cse.toml --release -j 13`` on commit 1fa6c44
+     - sign-off with the release bars
+     - +9.6 (func SS)
+     - 0.0
+     - +3.4 at FF, +14.2 at SS, both modes
+     - 
+     - drc and lvs pass
+     - 78,408
+     - 12,927
+     - 1 h 4 min (3,850 s); SIGNOFF PASS: 28 pass, record 17 of 17 against signoff-10's runs/signoff.csv

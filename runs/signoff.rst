@@ -439,3 +439,156 @@ and wrote runs/signoff.csv (setup +0.084 ps, hold +6.653 ps, 110.2 mW at
 TT on the workload, 12,943 um2 of standard cells, 1.43 m of wire). With
 the stopped first try left out, ``make signoff`` from the empty build to
 this verdict took 3 h 28 min.
+
+Run signoff-10 on release-4's database
+--------------------------------------
+
+Run signoff-10 is the sign-off step of run release-4, ``make signoff
+SIGNOFF_ARGS="--record -j 13"`` from an empty build in a fresh clone of
+commit fa616aa (signoff 1.6d), started 2 h 22 min after the empty build.
+The own checks and the views beside it pass: floorplan, slvt,
+bank_paths, views, scan_shift, reset_x and reset_x_netlist (run views-3
+read every view back). What it reported, with each check's time from its
+start::
+
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  design       14 of 14 items passed, 53 s
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  crossings    7 of 7 items passed, 232 s
+    PASS  mutants      2 of 2 items passed, 317 s
+    PASS  gatesim      24 of 24 items passed, 398 s
+    PASS  placement    4 of 4 items passed, 508 s
+    PASS  rtl          7 of 7 items passed, 524 s
+    PASS  lvs          7 of 7 items passed, 749 s
+    PASS  drc          3 of 3 items passed, 1091 s
+    PASS  power        4 of 4 items passed, 1324 s
+    PASS  grid         7 of 7 items passed, 1570 s
+    PASS  ir           2 of 2 items passed, 2390 s
+    PASS  parasitics   3 of 3 items passed, 2621 s
+    FAIL  electrical   13 of 14 items passed, 2621 s
+            fail pending/*: nothing fails under the pending row simeulue_cse:electrical: remove the row
+    PASS  corners      11 of 11 items passed, 2623 s
+    PASS  slack        36 of 36 items passed, 2623 s
+    PASS  macros       11 of 11 items passed, 2995 s
+    PASS  exceptions   3 of 3 items passed, 3332 s
+    PASS  constrained  19 of 19 items passed, 3332 s
+    PASS  clocks       13 of 13 items passed, 3332 s
+    PASS  sdc          21 of 21 items passed, 3333 s
+    PASS  routing      6 of 6 items passed, 3753 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL simeulue_cse (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is N/A because the fresh clone stands outside the folder that
+holds the locked files; ``signoff lock`` passes in the checkout that the
+clone came from. The one failing item is the pending row of signoff-9's
+slew miss: the root buffer's input is no longer over the limit, and the
+worst slew at SS is 270.2 ps, at a clock gate's enable
+(``g_channel[3].g_bank[2].bank.merged_gate.icg/ENA``). Commit 1fa6c44
+removes the row, and nothing else. The worst slack in the run's reports
+(``build/signoff/simeulue_cse/timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +9.6
+     - +14.2
+   * - func
+     - TT
+     - +135.0
+     - +10.1
+   * - func
+     - FF
+     - +174.1
+     - +3.4
+   * - shift
+     - SS
+     - +1,576.6
+     - +14.2
+   * - shift
+     - TT
+     - +1,681.4
+     - +10.1
+   * - shift
+     - FF
+     - +1,739.6
+     - +3.4
+
+The worst setup endpoint is the clock gate ``side_effect.head_gate.icg``
+from the input ``evt_ready`` at func SS; the worst hold endpoint is
+``g_channel[3].g_bank[2].bank.input_set[17]_reg`` at FF. The static IR
+drop is 2.54% (17.75 mV) on VDD, power 110.3 mW at TT on the workload
+(100.5 mW of it in the SRAM models), the worst TT clock slew 44.0 ps. The
+run took 3,753 s (1 h 3 min) and wrote runs/signoff.csv (setup
++0.009588 ns, hold +0.003442 ns, 110.261 mW, 12,927.4 um2 of standard
+cells, 1.42 m of wire). ``make signoff`` from the empty build to this
+verdict took 3 h 25 min (``time``: 205 min 6 s).
+
+Run signoff-11, the release run
+-------------------------------
+
+Run release-5 is ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit
+1fa6c44, in the clone and build of run release-4 after a fast-forward
+from fa616aa. 1fa6c44 only empties signoff/pending, which no stage reads,
+so make found every stage up to date (each stage's stamp is the content
+of its inputs) and went straight to ``scripts/signoff_all.sh``: the sign-off
+run, signoff-11, with the own checks and the views beside it, all seven
+of which pass (run views-4 wrote and read back every view again). The
+record check compares the run's figures with runs/signoff.csv as
+signoff-10 wrote it. What signoff-11 reported::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed, 178 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  gatesim      24 of 24 items passed, 430 s
+    PASS  mutants      2 of 2 items passed, 447 s
+    PASS  rtl          7 of 7 items passed, 511 s
+    PASS  grid         7 of 7 items passed, 583 s
+    PASS  lvs          7 of 7 items passed, 1069 s
+    PASS  drc          3 of 3 items passed, 1207 s
+    PASS  placement    4 of 4 items passed, 1772 s
+    PASS  power        4 of 4 items passed, 1991 s
+    PASS  macros       11 of 11 items passed, 1991 s
+    PASS  parasitics   3 of 3 items passed, 2664 s
+    PASS  electrical   13 of 13 items passed, 2664 s
+    PASS  slack        36 of 36 items passed, 2666 s
+    PASS  corners      11 of 11 items passed, 2666 s
+    PASS  ir           2 of 2 items passed, 2935 s
+    PASS  constrained  19 of 19 items passed, 3555 s
+    PASS  exceptions   3 of 3 items passed, 3555 s
+    PASS  clocks       13 of 13 items passed, 3555 s
+    PASS  sdc          21 of 21 items passed, 3555 s
+    PASS  routing      6 of 6 items passed, 3850 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS simeulue_cse: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``--release`` applies the release bars: an open item fails, and the
+pending list is empty. ``lock`` is N/A for the reason given under
+signoff-10. Every figure of report.json equals signoff-10's but the RTL
+simulation time (18.9 s against 19.4 s), so the slack table, the slew,
+IR drop and power figures of signoff-10 stand for this run too: setup
++9.6 ps at func SS, hold +3.4 ps at FF and +14.2 ps at SS in both modes,
+2.54% (17.75 mV) of IR drop, 110.3 mW. The run took 3,850 s to its last
+check; ``make signoff`` took 64 min 29 s.

@@ -2,8 +2,9 @@ Status
 ======
 
 What is closed and what is open, in more detail than the README, with the
-run behind each statement (runs/runs.rst). The design is not signed off;
-the figures are those of run release-3 on commit b640842.
+run behind each statement (runs/runs.rst). The figures are those of run
+release-5 on commit 1fa6c44, on the database that run release-4 built
+from an empty build on commit fa616aa.
 
 Closed
 ------
@@ -17,41 +18,51 @@ Closed
 * Constraints by mode, scan insertion with its shift simulation on the
   final netlist, the outline fixed at 257.31 x 514.62 um and held by the
   locked limits and ``scripts/check_floorplan.py``.
-* ``make signoff`` from an empty build in a fresh clone of commit b640842
-  (run release-3) reaches the sign-off run in 2 h 16 min: 68 min to the
-  detailed route, two ECO rounds that meet setup (+0.1 ps) and hold on
-  the flow's extraction, round 3 with nothing to repair, and the final
-  stage. Its sign-off run, signoff-9 (the sign-off step run again with
-  ``--record``), passes every check but electrical
-  and slack: setup and hold at every corner in both modes (worst +0.1 ps
-  at func SS, hold +6.7 ps at FF), rtl, equiv, gatesim, drc, lvs, grid,
-  ir (2.39%), power, clocks, sdc and the rest (runs/signoff.rst). The own
-  checks all pass on it, and the latency run gives 11 cycles for every
-  bank on the RTL and both netlists (runs/latency.rst).
-* The hand-off views of release-3's database are written and read back
-  (run views-2), and doc/integration_tables.rst is generated from that
-  database.
+* The clock port's net: a root-sized buffer beside the ``clk`` pin after
+  the tree (commit fa616aa) takes the root buffer's input from 323.6 ps
+  of slew at SS to 93.3 ps on the flow's extraction; sign-off finds no
+  pin over a slew, capacitance or fanout limit (signoff-10, signoff-11).
+* ``make signoff SIGNOFF_ARGS="--record -j 13"`` from an empty build in a
+  fresh clone of commit fa616aa (run release-4) ran uninterrupted in
+  3 h 25 min: 2 h 22 min to the sign-off run (three ECO rounds, the last
+  meeting setup at +9.6 ps) and 1 h 3 min of sign-off (signoff-10). Its
+  verdict was SIGNOFF FAIL with 26 checks passing: electrical failed
+  only on its pending row, which no pin held any more. Commit 1fa6c44
+  removes the row and changes nothing else.
+* ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 1fa6c44 in
+  release-4's build (run release-5) found every stage up to date, and its
+  sign-off run signoff-11 ends in SIGNOFF PASS with the release bars: 28
+  checks pass, record 17 of 17 against signoff-10's runs/signoff.csv,
+  and lock, frozen, antenna, rebuilt, levels and faults have nothing to
+  judge (runs/signoff.rst). Setup +9.6 ps at func SS, hold +3.4 ps at FF
+  and +14.2 ps at SS in both modes, IR drop 2.54%, 110.3 mW. Commit
+  1fa6c44 is tagged ``v1.0``.
+* The own checks pass on that database (floorplan, slvt, bank_paths with
+  the worst spine slack +71.3 ps, views, scan_shift, reset_x,
+  reset_x_netlist), the hand-off views are written and read back (run
+  views-4), doc/integration_tables.rst is generated from that database,
+  and the latency run gives 11 cycles for every bank on the RTL and both
+  netlists (runs/latency.rst).
 * The project's own checks behave as expected on a good input, on a
   defect and on a missing file, all 21 cases (run selftest-3).
 
 Open
 ----
 
-* electrical on release-3's database: ``clkbuf_0_clk/A`` at 323.6 ps
-  against the 320 ps slew limit at SS in both modes, on the clock port's
-  126 um net from the west-edge pin to the tree's root buffer at the
-  block's centre, which the flow leaves unbuffered (signoff/pending).
-* slack's one failing item in signoff-9 is its stale pending row, now
-  removed; every timing item passes.
-* signoff-9's verdict is SIGNOFF FAIL (25 checks pass; slack and
-  electrical fail, as above); routing and goals pass (runs/signoff.rst).
-* Release 1.0 (doc/release.rst): ``--release`` and the ``v1.0`` tag wait
-  for a sign-off run that ends in SIGNOFF PASS.
+* ``make signoff`` from an empty build has not been run on 1fa6c44
+  itself: the signed-off database is release-4's, built on fa616aa, whose
+  flow inputs 1fa6c44 leaves unchanged.
+* The hold margin is thin: +3.4 ps at FF in both modes
+  (``g_channel[3].g_bank[2].bank.input_set[17]_reg``), inside the 4 to
+  6 ps that flat timing at a top took from a block's hold elsewhere
+  ('signoff help closing'); doc/integration.rst says so.
+* ``lock`` reads N/A in runs from a clone outside the folder that holds
+  the locked files; ``signoff lock`` passes in the working checkout.
 * ECO hold repair leaves endpoints that it counts as met in its own
-  timing; the rounds of release-3 met hold on the routed wires anyway. A
-  delay-cell pass for them (``mend_hold``) is in the flow, off, and has
-  been run only in repair probes (runs probe-9 to probe-12).
-* Review rows C1 (the PF register file's place) and C7 (run time) stay
-  open, and C2 for the derate that a 600 ps insertion costs long paths;
-  C8 (SLVT) is unused, since no path report has called for it
-  (doc/design_review.rst).
+  timing; the rounds of release-3 and release-4 met hold on the routed
+  wires anyway. A delay-cell pass for them (``mend_hold``) is in the
+  flow, off, and has been run only in repair probes (runs probe-9 to
+  probe-12).
+* Review rows C1 (the PF register file's place) and C2 (the derate that
+  a 550 to 600 ps insertion costs long paths) stay open; C8 (SLVT) is
+  unused, since no path report has called for it (doc/design_review.rst).

@@ -10,54 +10,58 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 the RTL is frozen at commit 988731e, with each change since in
 doc/interface.rst (section RTL freeze).
 
-<img src="runs/route.png" alt="routed layout of run release-3" width="240">
+<img src="runs/route.png" alt="routed layout of run release-4" width="240">
 
-The routed layout of run release-3: 16 state banks in two tiers of eight
+The routed layout of run release-4: 16 state banks in two tiers of eight
 along the north and south edges, their logic at the hub end of each
 channel, and the hub band between the tiers with the template macros, the
 PF register file and the issue logic.
 
 ## Targets and results
 
-The figures come from run release-3, `make signoff` from an empty build in
-a fresh clone of commit b640842, whose sign-off step was run again with
-`--record -j 13` as run signoff-9 on the same build (runs/signoff.rst,
-runs/closure.rst). Timing rests on the SRAMs' typical-only Liberty, so
-paths to and from the macros are estimates.
+The figures come from run release-5, `make signoff SIGNOFF_ARGS="--release
+-j 13"` on commit 1fa6c44 (tag `v1.0`), whose sign-off run is signoff-11.
+It ran on the build of run release-4, `make signoff` from an empty build
+in a fresh clone of commit fa616aa, whose stages it found up to date:
+1fa6c44 only empties signoff/pending, which no stage reads
+(runs/signoff.rst, runs/closure.rst). Timing rests on the SRAMs'
+typical-only Liberty, so paths to and from the macros are estimates.
 
 | target | required | measured | run | status |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +0.1 ps at func SS (`pf_regs.existence_pending[0]_reg`); met at every corner in both modes | signoff-9 | met |
-| hold | 8 ps uncertainty, the SRAMs' 50 ps | +6.7 ps at FF, +13.7 ps at SS, in func and shift | signoff-9 | met |
-| clock slew | 60 ps at TT | 13 of 13 items pass | signoff-9 | met |
-| slew, capacitance, fanout | the kit's limits at SS | one pin over: `clkbuf_0_clk/A` at 323.6 ps against 320 ps, both modes | signoff-9 | open |
-| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the last pass of ECO round 2; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | release-3, signoff-9 | met |
-| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-9 | met |
-| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-9 | met |
-| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-9 | met |
-| per-bank spine slack at SS | all positive | worst +61.3 ps, channel 0 return (runs/bank_paths.txt) | release-3 | met |
-| SLVT share | at most 25% of cells | 0.0% of 78,509 | release-3 | met |
-| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | release-3 | met |
-| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`) | release-3 | met |
-| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | release-3 | met |
-| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | release-3 | met |
-| static IR drop | 3% per rail | 2.39%, 16.7 mV on VDD | signoff-9 | met |
-| power | estimate | 110.2 mW at TT on the workload, SRAM models included | signoff-9 | reported |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | mutants and coverage pass | signoff-9, CI | met |
-| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,509 after the ECO rounds | release-3 | estimate corrected in doc/plan.rst |
-| run time | `make signoff` from an empty build within about 5 h | 3 h 28 min: 2 h 16 min to the sign-off run, 1 h 11 min of sign-off at 13 jobs (runs table) | release-3, signoff-9 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical fails on the one slew pin above, and slack only because its pending row had nothing left to hold | signoff-9 | open |
+| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +9.6 ps at func SS (`evt_ready` into `side_effect.head_gate.icg`); met at every corner in both modes | signoff-11 | met |
+| hold | 8 ps uncertainty, the SRAMs' 50 ps | +3.4 ps at FF, +14.2 ps at SS, in func and shift | signoff-11 | met |
+| clock slew | 60 ps at TT | worst 44.0 ps; 13 of 13 items pass | signoff-11 | met |
+| slew, capacitance, fanout | the kit's limits at SS | no pin over; worst slew 270.2 ps against 320 ps, worst load 15.9 fF against 23.0 fF | signoff-11 | met |
+| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the last pass of ECO round 3; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | release-4, signoff-11 | met |
+| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-11 | met |
+| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-11 | met |
+| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-11 | met |
+| per-bank spine slack at SS | all positive | worst +71.3 ps, channel 0 return (runs/bank_paths.txt) | release-5 | met |
+| SLVT share | at most 25% of cells | 0.0% of 78,408 | release-5 | met |
+| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | release-5 | met |
+| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`) | release-5 | met |
+| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | release-5 | met |
+| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | release-5 | met |
+| static IR drop | 3% per rail | 2.54%, 17.8 mV on VDD | signoff-11 | met |
+| power | estimate | 110.3 mW at TT on the workload, 100.5 mW of it in the SRAM models | signoff-11 | reported |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | mutants and coverage pass | signoff-11, CI | met |
+| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,408 after the ECO rounds | release-4 | estimate corrected in doc/plan.rst |
+| run time | `make signoff` from an empty build within about 5 h | 3 h 25 min: 2 h 22 min to the sign-off run, 1 h 3 min of sign-off at 13 jobs (runs table) | release-4 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`): 28 checks pass, 6 have nothing to judge (lock among them, since the run's clone stands outside the folder of the locked files; `signoff lock` passes in the checkout) | signoff-11 | met |
 
 ## Closed and open
 
-Not signed off. On release-3's database every sign-off check that
-signoff-9 ran passes except electrical (one clock root pin 3.6 ps
-over the SS slew limit, on the port net that the flow leaves unbuffered)
-and slack, whose timing items all pass and whose pending row is now
-removed. Setup and hold are met in both modes at every corner. Open: the
-clock port's net, a sign-off run that ends in SIGNOFF PASS on one commit,
-then `--release` and the v1.0 tag (doc/release.rst). runs/status.rst
-gives the detail; signoff/pending has the open row.
+Signed off: `simeulue_cse` passes sign-off with the release bars (run
+signoff-11) and every own check, on commit 1fa6c44, tagged `v1.0`
+(doc/release.rst). signoff/pending is empty. That run's database was
+built by run release-4, one uninterrupted `make signoff` from an empty
+build on commit fa616aa, which differs from 1fa6c44 only in the pending
+row that release-4's verdict (SIGNOFF FAIL, electrical on that row
+alone) asked to remove; `make signoff` from an empty build on 1fa6c44
+itself has not been run. Open: the thin hold margin (+3.4 ps at FF), and
+review rows C1 and C2 (doc/design_review.rst). runs/status.rst gives the
+detail.
 
 ## Building and testing
 
