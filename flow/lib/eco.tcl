@@ -11,10 +11,16 @@ set spef_keep [file join [file dirname [info script]] spef_keep.py]
 # detailed route can stop with DRT-1231 (a pin without access point) on a
 # net that the round did not touch; the try then adds that net to
 # 5_3_eco_N.access and ends with status 3, and the next try takes the
-# wires of every net in that list off too and routes again (flow/flow.mk
-# runs the sessions).
+# wires of every net in that list off too and routes again. A repair
+# session that ends with status 4 is run again without rebuffering
+# (FLOW_ECO_BUFFERING=0, see the setup repair below). flow/flow.mk runs the
+# sessions.
 set round $::env(FLOW_ECO_ROUND)
 set try [expr {[info exists ::env(FLOW_ECO_TRY)] ? $::env(FLOW_ECO_TRY) : 0}]
+set buffering [expr {[info exists ::env(FLOW_ECO_BUFFERING)] ? $::env(FLOW_ECO_BUFFERING) : 1}]
+if {$buffering ni {0 1}} {
+    error "FLOW_ECO_BUFFERING is $buffering; it must be 0 or 1"
+}
 if {$round == 1} {
     set input $build/5_2_route
 } else {
@@ -235,9 +241,24 @@ if {$try == 0} {
     # eco(hold_passes) times: after one pass, hold read +8.0 ps in repair's
     # timing and -20.8 ps once the routed parasitics were back (run
     # probe-3).
+    # Rebuffering builds each net's tree from the incremental global route.
+    # In round 3 of run release-6 it stopped the session with RSZ-0074 (the
+    # route of a six-load net reached one pin); the repair session then ends
+    # with status 4 and flow/flow.mk runs it again from the same input with
+    # FLOW_ECO_BUFFERING=0, where setup repair does no rebuffering.
+    set command [list repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns) \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
+    if {!$buffering} {
+        lappend command -skip_buffering
+    }
     foreach step {1 2} {
-        repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns) \
-            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        if {[catch $command message]} {
+            if {$buffering && [string match *RSZ-0074* $message]} {
+                puts "eco round $round: setup repair stopped on RSZ-0074; the repair session runs again without rebuffering"
+                exit 4
+            }
+            error $message
+        }
         restore_routed $input.spef $connections setup_$step
     }
     for {set pass 1} {$pass <= $eco(hold_passes)} {incr pass} {

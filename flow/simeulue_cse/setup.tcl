@@ -212,8 +212,12 @@ foreach flavour {L R} {
 # without access point is tried again with that net's wires off too, up to
 # eco(route_tries) tries. reroute near also takes off the wires of every
 # net on a cell within eco(reroute_radius) um of a changed cell.
+# Rounds: release-4's routed setup went -45.3, -10.2, -2.5 and met after
+# round 3; release-6's route of the same commit went -42.3, -26.4 and
+# -10.0 ps after round 2. Five rounds leave room for such a route, and a
+# round on a database that already meets timing costs a minute.
 set eco(enabled) 1
-set eco(rounds) 3
+set eco(rounds) 5
 set eco(setup_margin) 10
 set eco(hold_margin) 8
 set eco(reroute) touched
