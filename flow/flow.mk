@@ -179,25 +179,26 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
 # routes in the next; a route try that ends with status 3 found a pin
 # without access point, and the round is routed again in a new session with
 # that net's wires off too, up to eco(route_tries) tries. A repair session
-# that ends with status 4 stopped in rebuffering (RSZ-0074) and is run once
-# more without it, with its own log. A round whose input meets timing
-# writes its output in the repair session.
+# that ends with status 4 stopped in rebuffering on a net (RSZ-0074), which
+# it adds to the round's skip list, and is run again with its own log, up
+# to eco(route_tries) times. A round whose input meets timing writes its
+# output in the repair session.
 $(BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/objects/eco.stamp
-	rm -f $(BUILD)/5_3_eco_*.odb $(BUILD)/5_3_eco_*.spef $(BUILD)/5_3_eco_*.access
+	rm -f $(BUILD)/5_3_eco_*.odb $(BUILD)/5_3_eco_*.spef $(BUILD)/5_3_eco_*.access $(BUILD)/5_3_eco_*.skip
 	rounds=$$($(SETTINGS) eco | awk '$$1 == "eco(rounds)" {print $$2}'); \
 	tries=$$($(SETTINGS) eco | awk '$$1 == "eco(route_tries)" {print $$2}'); \
 	test -n "$$rounds" -a -n "$$tries" || { echo "error: eco(rounds) or eco(route_tries) is not set"; exit 1; }; \
 	for round in $$(seq 1 $$rounds); do \
-	  try=0; buffering=1; \
+	  try=0; repair=0; \
 	  while [ ! -f $(BUILD)/5_3_eco_$$round.odb ]; do \
 	    [ $$try -le $$tries ] || { echo "error: ECO round $$round wrote no database in $$try sessions"; exit 1; }; \
-	    log=$(BUILD)/logs/5_3_eco_$$round-$$try; [ $$buffering -eq 1 ] || log=$$log-nobuffering; \
-	    FLOW_ECO_ROUND=$$round FLOW_ECO_TRY=$$try FLOW_ECO_BUFFERING=$$buffering timeout $(ECO_ROUND_LIMIT) $(OPENROAD) \
+	    log=$(BUILD)/logs/5_3_eco_$$round-$$try; [ $$try -gt 0 ] || [ $$repair -eq 0 ] || log=$$log-$$repair; \
+	    FLOW_ECO_ROUND=$$round FLOW_ECO_TRY=$$try timeout $(ECO_ROUND_LIMIT) $(OPENROAD) \
 	      -log $$log.log $(FLOW_LIB)/eco.tcl; status=$$?; \
-	    if [ $$status -eq 4 ] && [ $$try -eq 0 ] && [ $$buffering -eq 1 ]; then buffering=0; continue; fi; \
+	    if [ $$status -eq 4 ] && [ $$try -eq 0 ] && [ $$repair -lt $$tries ]; then repair=$$((repair + 1)); continue; fi; \
 	    if [ $$status -eq 0 ] || { [ $$status -eq 3 ] && [ $$try -lt $$tries ]; }; then try=$$((try + 1)); continue; fi; \
-	    echo "error: ECO round $$round session $$try failed (status $$status, 124 is over $(ECO_ROUND_LIMIT), 3 a pin without access point, 4 a stop in rebuffering)"; exit 1; \
+	    echo "error: ECO round $$round session $$try failed (status $$status, 124 is over $(ECO_ROUND_LIMIT), 3 a pin without access point, 4 a net that rebuffering stopped on)"; exit 1; \
 	  done; \
 	done; \
 	cp $(BUILD)/5_3_eco_$$rounds.odb $@

@@ -12,15 +12,12 @@ set spef_keep [file join [file dirname [info script]] spef_keep.py]
 # net that the round did not touch; the try then adds that net to
 # 5_3_eco_N.access and ends with status 3, and the next try takes the
 # wires of every net in that list off too and routes again. A repair
-# session that ends with status 4 is run again without rebuffering
-# (FLOW_ECO_BUFFERING=0, see the setup repair below). flow/flow.mk runs the
-# sessions.
+# session whose rebuffering stops on a net (RSZ-0074) adds that net to
+# 5_3_eco_N.skip and ends with status 4, and the repair session is run
+# again with every net in that list left alone (see the setup repair
+# below). flow/flow.mk runs the sessions.
 set round $::env(FLOW_ECO_ROUND)
 set try [expr {[info exists ::env(FLOW_ECO_TRY)] ? $::env(FLOW_ECO_TRY) : 0}]
-set buffering [expr {[info exists ::env(FLOW_ECO_BUFFERING)] ? $::env(FLOW_ECO_BUFFERING) : 1}]
-if {$buffering ni {0 1}} {
-    error "FLOW_ECO_BUFFERING is $buffering; it must be 0 or 1"
-}
 if {$round == 1} {
     set input $build/5_2_route
 } else {
@@ -28,6 +25,7 @@ if {$round == 1} {
 }
 set output $build/5_3_eco_$round
 set access_list $output.access
+set skip_list $output.skip
 
 # Session settings for every try
 proc open_round {odb} {
@@ -163,6 +161,18 @@ proc destroy_wires {nets} {
     return $destroyed
 }
 
+# The net that a message names, as it prints it (brackets escaped or not).
+proc printed_net {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    error "eco: a message names net $name, which is no net of the database"
+}
+
 # The net on a pin that the router names, as it prints it (instance/pin,
 # brackets escaped or not).
 proc pin_net {name} {
@@ -242,24 +252,75 @@ if {$try == 0} {
     # timing and -20.8 ps once the routed parasitics were back (run
     # probe-3).
     # Rebuffering builds each net's tree from the incremental global route.
-    # In round 3 of run release-6 it stopped the session with RSZ-0074 (the
-    # route of a six-load net reached one pin); the repair session then ends
-    # with status 4 and flow/flow.mk runs it again from the same input with
-    # FLOW_ECO_BUFFERING=0, where setup repair does no rebuffering.
-    set command [list repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns $route(repair_tns) \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]
-    if {!$buffering} {
-        lappend command -skip_buffering
+    # In round 3 of run release-6 that stopped the session with RSZ-0074 on
+    # one net (its route reached one of six loads), on the same net again
+    # after a whole new global route, and without rebuffering setup repair
+    # gained nothing on that database (run probe-13). Such a net goes to
+    # the skip list, the session ends with status 4, and flow/flow.mk runs
+    # the repair session again with each listed net marked don't-touch,
+    # which keeps repair from rebuffering it; the marks come off again
+    # before the database is written.
+    set skipped {}
+    if {[file exists $skip_list]} {
+        set in [open $skip_list]
+        foreach name [split [string trim [read $in]] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco round $round: $name in $skip_list is no net of $input.odb"
+            }
+            $net setDoNotTouch 1
+            lappend skipped $name
+        }
+        close $in
+        puts "eco round $round: [llength $skipped] nets left alone by repair: [join $skipped {, }]"
+    }
+    # SLVT from round eco(slvt_round) on, for setup repair alone: each SLVT
+    # cell that no other pattern of layout(dont_use) holds back is freed for
+    # it. After release-6's round 2 the worst path (-10.0 ps) ran through 14
+    # LVT gates that repair could neither size nor rebuffer (run probe-14).
+    set slvt {}
+    if {$round >= $eco(slvt_round)} {
+        foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+            set name [get_name $cell]
+            set held 0
+            foreach pattern $layout(dont_use) {
+                if {$pattern ne "*_SL" && [string match $pattern $name]} {
+                    set held 1
+                }
+            }
+            if {!$held} {
+                lappend slvt $cell
+            }
+        }
+        if {![llength $slvt]} {
+            error "eco round $round: no SLVT cell to free for setup repair"
+        }
+        unset_dont_use $slvt
+        puts "eco round $round: [llength $slvt] SLVT cells free for setup repair"
     }
     foreach step {1 2} {
-        if {[catch $command message]} {
-            if {$buffering && [string match *RSZ-0074* $message]} {
-                puts "eco round $round: setup repair stopped on RSZ-0074; the repair session runs again without rebuffering"
+        if {[catch {tee -variable messages [list repair_timing -setup -setup_margin $eco(setup_margin) \
+                -repair_tns $route(repair_tns) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal]} message]} {
+            if {[regexp {RSZ-0074\][^\n]* and net '([^']+)'} $messages -> printed]} {
+                set net [printed_net $printed]
+                if {[$net getName] in $skipped} {
+                    error "eco round $round: rebuffering stopped again on net [$net getName], which the skip list holds"
+                }
+                set out [open $skip_list a]
+                puts $out [$net getName]
+                close $out
+                puts "eco round $round: rebuffering stopped on net [$net getName] (RSZ-0074); the repair session runs again with that net left alone"
                 exit 4
             }
             error $message
         }
         restore_routed $input.spef $connections setup_$step
+    }
+    if {[llength $slvt]} {
+        set_dont_use $slvt
+    }
+    foreach name $skipped {
+        [$block findNet $name] setDoNotTouch 0
     }
     for {set pass 1} {$pass <= $eco(hold_passes)} {incr pass} {
         repair_hold $eco(hold_margin) $eco(hold_buffer_percent) $eco(setup_margin)

@@ -216,8 +216,16 @@ foreach flavour {L R} {
 # round 3; release-6's route of the same commit went -42.3, -26.4 and
 # -10.0 ps after round 2. Five rounds leave room for such a route, and a
 # round on a database that already meets timing costs a minute.
+# SLVT (at most a quarter of the cells, scripts/check_slvt.py) is freed for
+# setup repair from round eco(slvt_round) on: the paths left after two
+# rounds are those that LVT sizing does not reach. After release-6's round
+# 2 the worst path (-10.0 ps at SS) ran from pf_regs.b_pf_q[0] through 14
+# LVT gates (863 ps) into existence_pending[0], launched 118 ps after its
+# capture by the PF command clock gate's branch; rebuffering failed on
+# every driver and sizing found nothing (run probe-14).
 set eco(enabled) 1
 set eco(rounds) 5
+set eco(slvt_round) 3
 set eco(setup_margin) 10
 set eco(hold_margin) 8
 set eco(reroute) touched
