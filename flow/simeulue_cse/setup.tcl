@@ -190,8 +190,10 @@ set droute(end_iteration) 64
 # Fill comes in each flavour in use, as the placer fills each implant region
 # with cells of its own flavour. It goes in after detailed routing, and
 # without decap, whose M1 shapes can break spacing to the routed wires.
+# SLVT fill is listed too, since the ECO rounds may use SLVT cells: without
+# it the fill of run release-8 stopped with DPL-0050 (no fillers for SLVTN).
 set fill(cells) {}
-foreach flavour {L R} {
+foreach flavour {L R SL} {
     foreach cell {FILLERxp5 FILLER} {
         lappend fill(cells) ${cell}_ASAP7_75t_$flavour
     }
