@@ -362,11 +362,15 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
    * - C8
      - No SLVT cell is used, against a cap of 25%.
      - low
-     - None yet. SLVT goes only on paths that a report shows to need it,
-       in the ECO round, with ``scripts/check_slvt.py`` holding the cap.
+     - SLVT goes only on paths that a report shows to need it, in the
+       ECO round, with ``scripts/check_slvt.py`` holding the cap.
        Allowing SLVT after an LVT repair in the same session changed two
        cells and not the worst path, which misses by clock skew (run
-       probe-1); SLVT allowed from the first repair has not been tried.
-       Run eco-8 met setup on the flow's extraction without SLVT, so no
-       path report has called for it since.
-     - ``scripts/check_slvt.py``
+       probe-1). Run eco-8 met setup on the flow's extraction without
+       SLVT. Release-6's route (make signoff from an empty build on
+       v1.0) still missed by 10.0 ps after two ECO rounds, on a path of
+       14 LVT gates that repair could neither size nor rebuffer
+       (runs/closure.rst); from commit a3a99d6 setup repair may use SLVT
+       from ECO round 3 on (``eco(slvt_round)``), and two VT swaps met
+       that path (probe-15, run release-8: +10.7 ps after the route).
+     - runs probe-15 and release-8, ``scripts/check_slvt.py``

@@ -144,9 +144,14 @@ signoff/pending is empty. These items stay open.
    * - item
      - state
    * - empty build on the release commit
-     - ``make signoff`` from an empty build has been run on fa616aa
-       (release-4), not on 1fa6c44 itself; the two commits differ only in
-       signoff/pending, which no stage reads.
+     - ``make signoff`` from an empty build on 1fa6c44 itself (run
+       release-6) stopped in ECO round 3 with RSZ-0074 and made no
+       database. The flow does not repeat exactly (detailed placement,
+       run det-1), and release-6's route was 10.0 ps short after two ECO
+       rounds. The database of release 1.0 is release-4's, built from an
+       empty build on fa616aa, whose flow inputs 1fa6c44 leaves
+       unchanged. The ECO stage is mended on later commits (see After
+       release 1.0).
    * - hold margin
      - +3.4 ps at FF in both modes
        (``g_channel[3].g_bank[2].bank.input_set[17]_reg``): met, but thin
@@ -161,3 +166,19 @@ signoff/pending is empty. These items stay open.
      - C1 (the PF register file's place) and C2 (the derate that the
        clock insertion costs long paths) stay open
        (doc/design_review.rst).
+
+After release 1.0
+-----------------
+
+Run release-6, ``make signoff SIGNOFF_ARGS="--release -j 13"`` from an
+empty build in a fresh clone of ``v1.0``, stopped in ECO round 3: setup
+repair's rebuffering met a net whose incremental global route reached
+one of its six loads (RSZ-0074). Commits 5171024, a3a99d6 and 40b6ff6
+change the ECO stage and the fill: up to five rounds, a skip list that
+leaves such a net to the other repair moves, SLVT for setup repair from
+round 3 on (review row C8), and SLVT filler cells. On release-6's build
+they took the route to +10.7 ps after round 3, and sign-off run
+signoff-12 on commit 40b6ff6 gives SIGNOFF PASS with the release bars on
+that database (runs release-8 and release-9, runs/closure.rst,
+runs/signoff.rst). These commits are not released: a release
+after 1.0 needs ``make signoff`` from an empty build on its own commit.

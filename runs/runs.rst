@@ -1348,3 +1348,190 @@ routing.rst and closure.rst.
      - 78,408
      - 12,927
      - 1 h 4 min (3,850 s); SIGNOFF PASS: 28 pass, record 17 of 17 against signoff-10's runs/signoff.csv
+   * - release-6
+     - ``make signoff SIGNOFF_ARGS="--release -j 13"`` from an empty build in a fresh clone of commit 1fa6c44 (``v1.0``) beside the working checkout, 8 threads
+     - synthesis to detailed placement
+     - 0.0
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 66,118
+     - 
+     - 11.7 min; the detailed placement's DEF differs from release-4's in two cells' orientation
+   * - release-6
+     - the same run, 8 threads
+     - clock tree
+     - 0.0
+     - 0.0
+     - -7.0
+     - 
+     - 
+     - 77,200
+     - 
+     - 16.7 min (beside run det-1)
+   * - release-6
+     - the same run, 8 threads
+     - global route
+     - -23.0 (-111.6 before repair)
+     - -0.065
+     - +5.0 (worse of SS and FF)
+     - 0
+     - 
+     - 78,033
+     - 
+     - 20.5 min
+   * - release-6
+     - the same run, 12 threads
+     - detailed route, passes 0 to 7
+     - -42.3 (flow's extraction)
+     - -0.367
+     - -24.3 (worse of SS and FF)
+     - 
+     - 21,662, 2,197, 1,052, 18, 12, 2, 2 and 0 after passes 0 to 7
+     - 78,033
+     - 
+     - 24.7 min (router 24.0)
+   * - release-6
+     - the same run, 12 threads
+     - ECO round 1
+     - -26.4 (-0.3 before routing)
+     - -0.167
+     - +3.6; shift-mode -8.1
+     - 
+     - 4,045, 107, 37 and 0 after passes 0 to 3
+     - 78,570
+     - 
+     - 28.5 min: repair 10.3, route 14.2 (850 s)
+   * - release-6
+     - the same run, 12 threads
+     - ECO round 2
+     - -10.0 (-2.9 before routing)
+     - -0.033
+     - +3.6; shift-mode +8.5
+     - 
+     - 458, 21, 6, 1, 1 and 0 after passes 0 to 5
+     - 78,595
+     - 
+     - 26.2 min: repair 8.6, route 15.0 (899 s)
+   * - release-6
+     - the same run, 12 threads
+     - ECO round 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped in setup repair after 2.3 min (RSZ-0074 on net ``_13897_``); make ended with an error 2 h 11 min after the start, no sign-off run
+   * - det-1
+     - release-6's ``3_scan.odb``, ``flow/lib/detail_place.tcl`` four times at 2 threads, two under ``setarch -R``
+     - detailed placement, repeatability
+     - 0.0
+     - 0.0
+     - -3.2
+     - 
+     - 
+     - 66,118
+     - 
+     - about 5 min each; 27,652 to 27,654 cells mirrored, one to three orientations differ between runs
+   * - probe-13
+     - release-6's ``5_3_eco_2.odb``, round 3's repair session on commit 5171024, 2 threads
+     - ECO repair: rebuffering stop, a whole global route first, no rebuffering
+     - -9.954 (repair's timing, no rebuffering)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - RSZ-0074 on ``_13897_`` with and without the whole global route; without rebuffering no gain
+   * - probe-14
+     - the same database, the skip list (commit a3a99d6 with SLVT held back), 12 threads
+     - ECO repair with the skip list
+     - -10.0 (repair's timing)
+     - 
+     - +3.6; shift-mode +8.5
+     - 
+     - 
+     - 
+     - 
+     - three repair sessions: stops on ``_13897_`` and ``_47659_``, the third ran through
+   * - probe-15
+     - the same database, commit a3a99d6 (skip list, SLVT free for setup repair from round 3), 12 threads
+     - ECO repair
+     - +10.3 (repair's timing)
+     - 
+     - +3.6; shift-mode +8.5
+     - 
+     - 
+     - 
+     - 
+     - about 7 min; two VT swaps to SLVT, 13 nets touched, no wire taken off
+   * - release-7
+     - ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 5171024 in release-6's build, 12 threads
+     - ECO round 1
+     - -0.3 before routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stages to the detailed route up to date; stopped by hand 16.5 min in, during round 1's route, after probe-13
+   * - release-8
+     - ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit a3a99d6 in release-6's build, 12 threads
+     - ECO rounds 1 and 2
+     - -26.4 and -10.0 (as release-6)
+     - -0.167 and -0.033
+     - +3.6; shift-mode -8.1, then +8.5
+     - 
+     - as release-6, marker for marker
+     - 78,570 and 78,595
+     - 
+     - 46.3 min; stages to the detailed route up to date
+   * - release-8
+     - the same run, 12 threads
+     - ECO round 3, SLVT free for setup repair
+     - +10.7 (+10.3 before routing)
+     - 0.0
+     - +3.6; shift-mode +8.5
+     - 
+     - 26, 1 and 0 after passes 0 to 2
+     - 78,596
+     - 
+     - 19.2 min: repair 5.0 (two VT swaps to SLVT, 13 nets touched, no wire off), route 11.8 (710 s); no rebuffering stop
+   * - release-8
+     - the same run
+     - ECO rounds 4 and 5, final stage
+     - +10.7
+     - 0.0
+     - +3.6
+     - 
+     - 
+     - 78,596
+     - 
+     - rounds 4 and 5 had nothing to repair (1.4 min each); the final stage stopped on fill (DPL-0050, no fillers for SLVTN) 68.8 min after the start of the run
+   * - release-9
+     - ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 40b6ff6 (SLVT fill) in release-6's build
+     - final stage, GDS, picture, sign-off, own checks and views
+     - +10.7 (func SS)
+     - 0.0
+     - +3.6 at FF, +15.9 at SS, both modes
+     - 
+     - drc and lvs pass
+     - 78,596
+     - 12,947
+     - 70 min, of which the sign-off run about 67
+   * - signoff-12
+     - release-9's sign-off run, ``signoff run signoff/simeulue_cse.toml --release -j 13`` on commit 40b6ff6, from a clone beside the working checkout
+     - sign-off with the release bars
+     - +10.7 (func SS)
+     - 0.0
+     - +3.6 at FF, +15.9 at SS, both modes
+     - 
+     - drc and lvs pass
+     - 78,596
+     - 12,947
+     - SIGNOFF PASS: 29 pass (lock judged and passed), record 17 of 17 against signoff-10's runs/signoff.csv; own checks pass

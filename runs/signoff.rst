@@ -592,3 +592,29 @@ IR drop and power figures of signoff-10 stand for this run too: setup
 +9.6 ps at func SS, hold +3.4 ps at FF and +14.2 ps at SS in both modes,
 2.54% (17.75 mV) of IR drop, 110.3 mW. The run took 3,850 s to its last
 check; ``make signoff`` took 64 min 29 s.
+
+Signoff-12: release-9, commit 40b6ff6
+-------------------------------------
+
+``signoff run signoff/simeulue_cse.toml --release -j 13`` (signoff 1.6d),
+run by ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 40b6ff6
+in a clone beside the working checkout, on the database whose stages up
+to the detailed route were made from an empty build on 1fa6c44 (run
+release-6) and whose ECO rounds and final stage are those of a3a99d6 and
+40b6ff6 (runs release-8 and release-9). Verdict::
+
+    SIGNOFF PASS simeulue_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+lock is judged here and passes (2 of 2), since the clone stands beside
+the checkout. record passes 17 of 17 against the runs/signoff.csv of
+signoff-10. Figures from its report: setup +10.7 ps at func SS (+133.6 at
+TT, +173.4 at FF), hold +3.6 ps at FF, +10.4 at TT and +15.9 at SS, the
+same in shift mode; TT clock slew 44.1 ps; IR drop 2.54% (17.76 mV);
+power 110.3 mW, 100.5 mW of it in the SRAM models; 78,596 cells, 12,947
+um2 of cell area, 1,417,392 um of wire, no router marker, no DRC error.
+The own checks pass beside it: floorplan, slvt (0.0% of 78,596, two SLVT
+cells), bank_paths (worst spine slack +91.7 ps, channel 0 return), views,
+scan_shift (8 chains of 2,024 to 2,025 flops), reset_x and
+reset_x_netlist. The hand-off views, the integration tables and the
+latency table were not regenerated from this database; they stay those
+of release 1.0.

@@ -2,9 +2,10 @@ Status
 ======
 
 What is closed and what is open, in more detail than the README, with the
-run behind each statement (runs/runs.rst). The figures are those of run
-release-5 on commit 1fa6c44, on the database that run release-4 built
-from an empty build on commit fa616aa.
+run behind each statement (runs/runs.rst). The release figures are those
+of run release-5 on commit 1fa6c44, on the database that run release-4
+built from an empty build on commit fa616aa; runs release-6 to release-9
+followed on later commits (runs/closure.rst).
 
 Closed
 ------
@@ -49,9 +50,28 @@ Closed
 Open
 ----
 
-* ``make signoff`` from an empty build has not been run on 1fa6c44
-  itself: the signed-off database is release-4's, built on fa616aa, whose
-  flow inputs 1fa6c44 leaves unchanged.
+* ``make signoff`` from an empty build on 1fa6c44 (``v1.0``) itself, run
+  release-6, did not reach sign-off: ECO round 3 stopped in setup repair
+  (RSZ-0074, rebuffering on a net whose incremental global route reached
+  one of six loads), 2 h 11 min in. The flow does not repeat exactly:
+  detailed placement mirrors one to three cells differently from run to
+  run (``optimize_mirroring``, run det-1), and release-6's global route
+  started 35 ps worse than release-4's, so its ECO rounds stood at
+  -10.0 ps after round 2. Release 1.0's database (release-4's) is not
+  affected, but the release commit's flow does not rebuild a signed-off
+  database from an empty build every time.
+* The ECO stage is mended on later commits: up to five rounds (5171024),
+  a skip list for nets that stop rebuffering and SLVT for setup repair
+  from round 3 (a3a99d6), and SLVT fill (40b6ff6). On release-6's own
+  build, runs release-8 and release-9 took that route to +10.7 ps after
+  round 3 with two SLVT cells, and their sign-off run signoff-12 gives
+  SIGNOFF PASS with the release bars (29 pass, lock judged and passed;
+  setup +10.7 ps at func SS, hold +3.6 ps at FF), with every own check
+  passing. ``make signoff`` from an empty build
+  on one commit with these changes has not been run, and that is the
+  next step. The skip list itself has run only in probe-14.
+* Detailed placement is not repeatable (run det-1); dropping or
+  replacing ``optimize_mirroring`` has not been tried.
 * The hold margin is thin: +3.4 ps at FF in both modes
   (``g_channel[3].g_bank[2].bank.input_set[17]_reg``), inside the 4 to
   6 ps that flat timing at a top took from a block's hold elsewhere
@@ -65,4 +85,6 @@ Open
   probe-12).
 * Review rows C1 (the PF register file's place) and C2 (the derate that
   a 550 to 600 ps insertion costs long paths) stay open; C8 (SLVT) is
-  unused, since no path report has called for it (doc/design_review.rst).
+  used from commit a3a99d6 on, in ECO round 3 and later, where release-6's
+  path report called for it; release 1.0 has no SLVT cell
+  (doc/design_review.rst).

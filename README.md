@@ -58,10 +58,20 @@ signoff-11) and every own check, on commit 1fa6c44, tagged `v1.0`
 built by run release-4, one uninterrupted `make signoff` from an empty
 build on commit fa616aa, which differs from 1fa6c44 only in the pending
 row that release-4's verdict (SIGNOFF FAIL, electrical on that row
-alone) asked to remove; `make signoff` from an empty build on 1fa6c44
-itself has not been run. Open: the thin hold margin (+3.4 ps at FF), and
-review rows C1 and C2 (doc/design_review.rst). runs/status.rst gives the
-detail.
+alone) asked to remove.
+
+Open: `make signoff` from an empty build on 1fa6c44 itself (run
+release-6) stopped in ECO round 3 (RSZ-0074 in rebuffering) and made no
+database, and the flow does not repeat exactly (detailed placement
+mirrors a few cells differently from run to run, run det-1). The ECO
+stage is mended on later commits (5171024, a3a99d6, 40b6ff6: up to five
+rounds, a skip list for such nets, SLVT for setup repair from round 3,
+SLVT fill). On release-6's own build they give SIGNOFF PASS with the
+release bars in sign-off run signoff-12 on 40b6ff6 (setup +10.7 ps, hold
++3.6 ps at FF, 2 SLVT cells), but `make signoff` from an empty build on
+one commit with them has not been run. Also open: the thin hold margin
+(+3.4 ps at FF in release 1.0), and review rows C1 and C2
+(doc/design_review.rst). runs/status.rst gives the detail.
 
 ## Building and testing
 
