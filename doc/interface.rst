@@ -245,20 +245,23 @@ image 1 for all of that PF's VFs.
      - 0 no state, 1 bank slot, 2 PF register, 3 reserved (treated as 0)
    * - [102:98]
      - index
-     - slot 0 to 7 (kind 1) or PF register 0 to 19 (kind 2)
+     - slot 0 to 7 for kind 1, which uses bits [2:0], or PF register 0 to 19 for kind 2
    * - [106:103]
      - side-effect code
      - 0 none, 1 FLR, 2 Bus Master Enable, 3 MSI-X, 4 VF Enable, others none
    * - [127:107]
-     - zero
-     -
+     - reserved
+     - kept and read back as written, no function
 
 A kind 2 entry is only meaningful in image 0. A VF image entry of kind 2,
 and a kind 2 entry whose index is above 19, are treated as kind 0. Two
 entries of one image must not name the same slot or the same register. If
 they do, the entry committed later wins in the slot and register tables, and
-a commit never removes an older mapping. A write to a dword of kind 0 that
-carries a side-effect code still sends its event, with the template value.
+a commit never removes an older mapping. A sweep loads a slot from the entry
+that last named it, even if that entry has since been committed with another
+kind, and loads zero into a slot that no entry has named since CLEAR. A
+write to a dword of kind 0 that carries a side-effect code still sends its
+event, with the template value.
 
 State
 ~~~~~
@@ -344,7 +347,7 @@ dword's new value:
      - also
    * - 1 FLR
      - an enabled byte writes 1 to bit 15 (Initiate Function Level Reset), that is ``be[1]`` and ``data[15]``
-     - the function is reset (below)
+     - the function is reset (below), and the event carries the merged value, before the reset
    * - 2 Bus Master Enable
      - the write has at least one enabled byte
      -
@@ -366,7 +369,8 @@ Function Level Reset
 ~~~~~~~~~~~~~~~~~~~~
 
 A VF FLR writes the template values of the VF image into the VF's eight
-slots (zero for a slot that no VF entry names) and takes about 20 cycles.
+slots (zero for a slot that no VF entry has named since CLEAR) and takes
+about 20 cycles.
 
 A PF FLR writes the PF image's values into the PF's own slots, loads every
 PF register from its template value (zero for a register that no entry
@@ -375,8 +379,9 @@ all 1,023 VFs of that PF. It takes about 530 cycles. When VF Enable was set
 before the FLR, a VF Enable event follows the FLR event, with the new value of
 SR-IOV Control and Status.
 
-Clearing VF Enable writes the VF image's values into the slots of all 1,023
-VFs of that PF, without touching the PF's own state.
+A configuration write through a code 4 dword that clears VF Enable writes the
+VF image's values into the slots of all 1,023 VFs of that PF, without touching
+the PF's own state.
 
 A reset of this kind (a sweep) starts after every operation issued before it
 has written back. From the issue of the write that starts it until the sweep
@@ -405,7 +410,7 @@ pipeline.
    * - a configuration request and a status-set to one bank or one template macro in the same cycle
      - the configuration request goes first; the status-set waits for a cycle in which no configuration request takes that bank or macro, so a run of configuration requests to one bank holds it for the length of the run
    * - any access to a function while it is being reset
-     - an access accepted before the write that started the reset is applied before the reset; an access accepted after it waits and is applied after the reset
+     - an access accepted before the write that started the reset is applied before the reset; an access accepted after it waits and is applied after the reset; a request is decoded when it is accepted, so during a PF FLR a request to one of the PF's VFs completes with UR if it needs state and is served as that VF if it needs none
    * - a configuration access right behind a write to SR-IOV Control or NumVFs of a PF
      - decoded after that write has taken effect; a VF that the write enables is found, and one that it disables completes with UR
    * - a status-set to a VF accepted before the write that enables it, or behind a write that disables it, but still before that write takes effect at issue
@@ -469,8 +474,9 @@ above hold all the same.
 
 While ``cpl_ready`` is low, completions wait in a queue of 16 entries.
 ``req_ready`` is low whenever the requests in flight and the completions
-queued could fill it, so no completion is ever lost. ``sts_ready`` does not
-depend on ``cpl_ready``.
+queued could fill it, so no completion is ever lost. With ``cpl_ready`` low,
+16 requests are accepted before ``req_ready`` falls for lack of room.
+``sts_ready`` does not depend on ``cpl_ready``.
 
 A bank's function is given by ``bank = vf[3:0] ^ {pf, 2'b00}``, so the PFs
 sit in banks 0, 4, 8 and 12, and consecutive VFs of a PF fall in different
@@ -483,9 +489,11 @@ Every slot word carries seven SEC-DED check bits. A single-bit error is
 corrected on read and counted, and a read writes nothing back, so each read
 of that word counts it again. Debug reads count like any other. A double-bit error is counted, and the access
 completes with CA (configuration) or is dropped (status-set), without a
-write-back. The error-injection registers flip chosen bits of the next slot
-word written back by a configuration write or a status-set to a slot, a
-write with no enabled byte included (it writes back the old word).
+write-back. The error-injection registers flip chosen bits of the word
+written back by the next slot write issued after ARM is set, in acceptance
+order (a configuration write before a status-set accepted in the same cycle).
+Configuration writes and status-sets to a slot both count, a write with no
+enabled byte included (it writes back the old word).
 
 Resets
 ------
@@ -504,7 +512,7 @@ The core leaves reset one cycle after ``rst_n`` rises, so ``req_ready`` and
    * - reset
      - effect
    * - ``rst_n`` low, ``presetn`` high
-     - every request in flight is discarded, with no completion and no event; the banks, the template macros and the slot and register tables keep their contents, but the engine returns to the uninitialised state (``BUS``, INJECT, ECC_COUNT and DEBUG_SELECT are reset, and the slots, the PF registers and the template staging register keep their contents), so firmware must run the initialisation sweep again; an APB access made while the APB side sees the core in reset completes without waiting for the core, after at most one wait state, with ``apb_pslverr`` set and ``apb_prdata`` zero
+     - every request in flight is discarded, with no completion and no event, and a CLEAR or INIT in progress stops; the banks, the template macros and the slot and register tables keep their contents, but the engine returns to the uninitialised state (``BUS``, INJECT, ECC_COUNT and DEBUG_SELECT are reset, and the slots, the PF registers and the template staging register keep their contents), so firmware must run the initialisation sweep again; an APB access made while the APB side sees the core in reset completes without waiting for the core, after at most one wait state, with ``apb_pslverr`` set and ``apb_prdata`` zero
    * - ``presetn`` low, ``rst_n`` high
      - the core drops an APB access that it has not answered and returns its handshake to idle; traffic on the config and status ports goes on unchanged; an APB write that was not answered may or may not have been applied
    * - both
@@ -539,7 +547,7 @@ is in reset.
      - 0x4353_0001
    * - 0x0004
      - CONTROL
-     - WO
+     - WO, reads zero
      - bit 0 CLEAR: zero all four template macros and the slot and register tables; bit 1 INIT: start the initialisation sweep
    * - 0x0008
      - STATUS
@@ -588,7 +596,8 @@ macro and updates the slot and register tables. A template read returns the
 word from the macro. A template write during a sweep is applied, and the
 sweep may use the old or the new value (the order is free).
 
-CONTROL.CLEAR and CONTROL.INIT are ignored while either is busy. A
+CONTROL.CLEAR and CONTROL.INIT are ignored while either is busy. An INIT
+written during an FLR or VF Enable sweep starts when that sweep ends. A
 DEBUG_DATA read waits for a cycle in which it can use the bank, and during a
 sweep it waits for the sweep to end. A PF_REG write is applied at issue, in
 a cycle that the configuration stream gives up.
