@@ -24,8 +24,10 @@ module cse_rid_decoder (
   input  logic [31:0]      head_mask,
   output logic             head_pop,
 
-  // PF registers and the register table
+  // Whether the engine was ready when the head pair was accepted
   input  logic             ready,
+
+  // PF registers and the register table
   input  logic [3:0]       vf_enable,
   input  logic [3:0][15:0] num_vfs,
   input  logic [3:0][15:0] first_vf_offset,

@@ -20,6 +20,12 @@ module cse_side_effect #(
   output logic             event_room_one,
   output logic             event_room_two,
 
+  // Halves accepted at the west port and taken by issue
+  input  logic             config_accepted,
+  input  logic             status_accepted,
+  input  logic             config_issued,
+  input  logic             status_issued,
+
   // Settled coded writes
   input  logic             settled_valid,
   input  logic             settled_ok,
@@ -120,6 +126,8 @@ module cse_side_effect #(
   logic [3:0]  drain;
   logic        coded_hold;
   logic        init_pending;
+  logic        init_write;
+  logic [4:0]  init_drain;
 
   // Settlement
   logic       settle_event;
@@ -130,18 +138,19 @@ module cse_side_effect #(
   logic       settle_vf_enable_was;
   logic [1:0] settle_release;
 
-  assign settle_flr = settled_valid & settled_ok & settled_trigger & (settled_code == CODE_FLR[2:0]);
+  // An FLR resets the function even when the word it merged into was uncorrectable
+  assign settle_flr = settled_valid & settled_trigger & (settled_code == CODE_FLR[2:0]);
   assign settle_pf_flr = settle_flr & (settled_func[9:0] == 10'd0);
   assign settle_vf_enable_clear = settled_valid & settled_ok & settled_trigger & (settled_code == CODE_VF_ENABLE[2:0]) & settled_vf_enable_clear;
   assign settle_job = settle_flr | settle_vf_enable_clear;
-  assign settle_event = settled_valid & settled_ok & (settled_event_need != 2'd0);
+  assign settle_event = settled_valid & (settled_ok | settle_flr) & (settled_event_need != 2'd0);
   assign settle_vf_enable_was = vf_enable[settled_func[11:10]];
 
-  // A failed write gives back all its places, and a PF FLR without VF Enable set
-  // gives back the one it kept for the VF Enable event.
+  // A failed write other than an FLR gives back all its places, and a PF FLR without
+  // VF Enable set gives back the one it kept for the VF Enable event.
   always_comb begin
     settle_release = 2'd0;
-    if (settled_valid && !settled_ok) begin
+    if (settled_valid && !settled_ok && !settle_flr) begin
       settle_release = settled_event_need;
     end else if (settle_pf_flr && !settle_vf_enable_was) begin
       settle_release = 2'd1;
@@ -168,8 +177,35 @@ module cse_side_effect #(
   assign slot_end = gap == period - 7'd1;
   assign last_slot = slot == 3'd7;
   assign more_pfs = job == JOB_INIT && job_func[11:10] != 2'd3;
-  assign start_init = phase == PHASE_IDLE & init_pending & !coded_hold & !settled_valid;
+  assign start_init = phase == PHASE_IDLE & init_pending & !coded_hold & !settled_valid & (init_drain == 5'd0);
   assign vf_enable_push = phase == PHASE_SLOTS & job == JOB_PF_FLR & job_vf_enable_event & slot == 3'd0 & gap == VF_ENABLE_EVENT;
+
+  // INIT waits for every half accepted up to the INIT write to leave issue. Those
+  // were accepted while the engine was ready, so they are served from the old
+  // state, and every later one completes with CRS and needs no state.
+  logic [4:0] in_flight;
+  logic [4:0] in_flight_next;
+  logic [1:0] issued;
+
+  assign init_write = control_init & !control_clear & !init_busy & !clear_busy;
+  assign issued = {1'b0, config_issued} + {1'b0, status_issued};
+  assign in_flight_next = in_flight + {4'd0, config_accepted} + {4'd0, status_accepted} - {3'd0, issued};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 5'd0;
+      init_drain <= 5'd0;
+    end else begin
+      in_flight <= in_flight_next;
+      if (init_write) begin
+        init_drain <= in_flight_next;
+      end else if (init_drain > {3'd0, issued}) begin
+        init_drain <= init_drain - {3'd0, issued};
+      end else begin
+        init_drain <= 5'd0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +223,7 @@ module cse_side_effect #(
         coded_hold <= 1'b0;
       end
 
-      if (control_init && !control_clear && !init_busy && !clear_busy) begin
+      if (init_write) begin
         init_pending <= 1'b1;
         init_busy <= 1'b1;
         ready <= 1'b0;
@@ -270,19 +306,17 @@ module cse_side_effect #(
   // from the next values of the state it sums up, which issue can keep close.
   logic drain_done;
   logic coded_hold_next;
-  logic init_busy_next;
   logic phase_busy_next;
 
   assign drain_done = phase == PHASE_DRAIN & drained;
   assign coded_hold_next = trigger_issue | (coded_hold & !(settled_valid & settled_trigger & !settle_job) & !drain_done);
-  assign init_busy_next = (control_init & !control_clear & !init_busy & !clear_busy) | (init_busy & !(drain_done & job == JOB_INIT));
   assign phase_busy_next = phase == PHASE_IDLE ? settle_job | start_init : !drain_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_hold <= 1'b0;
     end else begin
-      state_hold <= coded_hold_next | init_busy_next | phase_busy_next;
+      state_hold <= coded_hold_next | phase_busy_next;
     end
   end
 

@@ -392,6 +392,7 @@ module cse_template_store (
   logic [31:0]  config_rw1c;
   logic         config_flr;
   logic         config_any_byte;
+  logic         config_enable_clear;
   logic [2:0]   config_event_code;
   logic [1:0]   config_event_need;
   logic         config_trigger;
@@ -412,6 +413,11 @@ module cse_template_store (
   assign config_rw1c = config_entry[RW1C_LSB +: 32];
   assign config_flr = read_config_be[1] & read_config_data[15];
   assign config_any_byte = read_config_be != 4'd0;
+
+  // Only a PF write to SR-IOV Control that can clear VF Enable may start a sweep
+  assign config_enable_clear = config_reg & (config_index == 5'd0) & read_config_be[0]
+                             & (config_writable[0] & !config_rw1c[0] & !read_config_data[0]
+                                | config_rw1c[0] & read_config_data[0]);
 
   // Events. FLR sends one only when Initiate FLR is written, and a PF FLR keeps a
   // second place for the VF Enable event that may follow it.
@@ -438,7 +444,7 @@ module cse_template_store (
           if (config_any_byte) begin
             config_event_code = 3'd4;
             config_event_need = 2'd1;
-            config_trigger = 1'b1;
+            config_trigger = config_enable_clear;
           end
         end
         default: begin

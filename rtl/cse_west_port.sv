@@ -2,7 +2,8 @@
 // accept in one cycle travels on as one pair, so the two streams stay in acceptance
 // order all the way to issue. Each pair enters a two-entry buffer (head and skid) whose
 // readies come from flops, and the configuration ready also waits for a completion
-// credit, so a completion always finds room in the 16-entry queue.
+// credit, so a completion always finds room in the 16-entry queue. A pair also keeps
+// whether the engine was ready when it was accepted, which decides CRS at decode.
 module cse_west_port #(
   parameter int unsigned CREDITS = 16
 ) (
@@ -31,6 +32,11 @@ module cse_west_port #(
   // Completion credit back from the east edge
   input  logic        credit_return,
 
+  // Engine state at acceptance, and the halves accepted
+  input  logic        ready,
+  output logic        config_accepted,
+  output logic        status_accepted,
+
   // Head pair toward decode
   output logic        head_valid,
   output logic        head_config_valid,
@@ -44,6 +50,7 @@ module cse_west_port #(
   output logic [11:0] head_func,
   output logic [6:0]  head_dword,
   output logic [31:0] head_mask,
+  output logic        head_ready,
   input  logic        head_pop
 );
 
@@ -64,6 +71,8 @@ module cse_west_port #(
   assign config_accept = req_valid & req_ready_q;
   assign status_accept = sts_valid & sts_ready_q;
   assign pair_push = config_accept | status_accept;
+  assign config_accepted = config_accept;
+  assign status_accepted = status_accept;
 
   // Buffer occupancy
   logic head_config_q;
@@ -117,6 +126,7 @@ module cse_west_port #(
   logic [11:0] skid_func;
   logic [6:0]  skid_dword;
   logic [31:0] skid_mask;
+  logic        skid_ready;
   logic        skid_clk;
 
   cse_clock_gate skid_gate (
@@ -136,6 +146,7 @@ module cse_west_port #(
     skid_func <= sts_func;
     skid_dword <= sts_dword;
     skid_mask <= sts_mask;
+    skid_ready <= ready;
   end
 
   // Head payload, the west input register
@@ -159,6 +170,7 @@ module cse_west_port #(
       head_func <= skid_func;
       head_dword <= skid_dword;
       head_mask <= skid_mask;
+      head_ready <= skid_ready;
     end else begin
       head_rid <= req_rid;
       head_reg <= req_reg;
@@ -169,6 +181,7 @@ module cse_west_port #(
       head_func <= sts_func;
       head_dword <= sts_dword;
       head_mask <= sts_mask;
+      head_ready <= ready;
     end
   end
 

@@ -82,7 +82,11 @@ module simeulue_cse #(
   logic [11:0] head_func;
   logic [6:0]  head_dword;
   logic [31:0] head_mask;
+  logic        head_ready;
   logic        head_pop;
+  logic        ready;
+  logic        config_accepted;
+  logic        status_accepted;
 
   cse_west_port west_port (
     .clk               (clk),
@@ -103,6 +107,9 @@ module simeulue_cse #(
     .sts_dword         (sts_dword),
     .sts_mask          (sts_mask),
     .credit_return     (credit_return),
+    .ready             (ready),
+    .config_accepted   (config_accepted),
+    .status_accepted   (status_accepted),
     .head_valid        (head_valid),
     .head_config_valid (head_config_valid),
     .head_rid          (head_rid),
@@ -115,6 +122,7 @@ module simeulue_cse #(
     .head_func         (head_func),
     .head_dword        (head_dword),
     .head_mask         (head_mask),
+    .head_ready        (head_ready),
     .head_pop          (head_pop)
   );
 
@@ -131,7 +139,6 @@ module simeulue_cse #(
   logic [3:0][6:0]  num_vfs_dword;
 
   // Side-effect status
-  logic ready;
   logic state_hold;
   logic event_room_one;
   logic event_room_two;
@@ -246,7 +253,7 @@ module simeulue_cse #(
     .head_dword        (head_dword),
     .head_mask         (head_mask),
     .head_pop          (head_pop),
-    .ready             (ready),
+    .ready             (head_ready),
     .vf_enable         (vf_enable),
     .num_vfs           (num_vfs),
     .first_vf_offset   (first_vf_offset),
@@ -640,6 +647,10 @@ module simeulue_cse #(
     .state_hold              (state_hold),
     .event_room_one          (event_room_one),
     .event_room_two          (event_room_two),
+    .config_accepted         (config_accepted),
+    .status_accepted         (status_accepted),
+    .config_issued           (config_go),
+    .status_issued           (status_go),
     .settled_valid           (settled_valid),
     .settled_ok              (settled_ok),
     .settled_value           (settled_value),
