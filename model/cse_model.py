@@ -258,9 +258,10 @@ class CseModel:
         if weight == 1:
             self.corrected_count = min(self.corrected_count + 1, COUNTER_MAX)
             return data, False
+        # An uncorrectable word gives its data bits as they sit in the bank
         if weight == 2:
             self.uncorrectable_count = min(self.uncorrectable_count + 1, COUNTER_MAX)
-            return 0, True
+            return data ^ (flips & MASK32), True
         raise ModelError("three or more flipped bits depend on the codeword layout")
 
     def _write_slot(self, func, slot, data):
@@ -367,9 +368,15 @@ class CseModel:
 
         if entry.kind == KIND_SLOT:
             old, uncorrectable = self._read_slot(func, entry.index)
-            if uncorrectable:
-                return STATUS_CA, 0
             new = merge(old, data, be, entry.writable, entry.rw1c)
+
+            # Whether an FLR happens depends on the write alone, so an FLR write still
+            # resets the function, and its event carries the merge of the uncorrected word
+            if uncorrectable:
+                if entry.code == CODE_FLR:
+                    self._side_effect(func, entry.code, be, data, new, was_enabled)
+                return STATUS_CA, 0
+
             self._write_slot(func, entry.index, new)
         elif entry.kind == KIND_REGISTER and entry.index < PF_REGISTERS:
             old = self.pf_registers[pf][entry.index]

@@ -899,7 +899,7 @@ def ecc(cases):
     cases.apb_write(cse.APB_INJECT_HIGH, cse.INJECT_ARM | 1 << 6)
     cases.write(rid, DEVICE_CONTROL, 0x0000_0001, be=0x1)
     cases.read(rid, DEVICE_CONTROL, comment="CA", expect=cse.STATUS_CA)
-    cases.write(rid, DEVICE_CONTROL, 0x0000_8000, be=0x2, comment="FLR write meets CA, no event, no FLR",
+    cases.write(rid, DEVICE_CONTROL, 0x0000_8001, be=0x1, comment="bit 15 without be[1] meets CA, no event",
                 expect=cse.STATUS_CA)
     cases.read(rid, DEVICE_CONTROL, comment="CA", expect=cse.STATUS_CA)
     cases.read(cases.vf_rid(2, 102), DEVICE_CONTROL)
@@ -927,6 +927,37 @@ def ecc_recovery(cases):
     cases.apb_write(cse.APB_DEBUG_SELECT, rotated(1, 2) << 12 | func)
     cases.apb_check(cse.APB_DEBUG_DATA)
     cases.apb_poll(cse.APB_DEBUG_CHECK, cse.DEBUG_UNCORRECTABLE, 0)
+
+
+def ecc_flr(cases):
+    # Only the bits that an FLR write sets are exact in its event, so each pair of flips
+    # below has a syndrome that names no data column, and the decoder keeps the stored bits
+    rid = cases.vf_rid(2, 103)
+    cases.note("VF FLR of an uncorrectable Device Control word")
+    cases.write(rid, SCRATCH, 0x0203_0103)
+    cases.apb_write(cse.APB_INJECT_LOW, 0x0001_0001)
+    cases.apb_write(cse.APB_INJECT_HIGH, cse.INJECT_ARM)
+    cases.write(rid, DEVICE_CONTROL, 0x0000_0003, be=0x1)
+    cases.write(rid, DEVICE_CONTROL, 0x0000_8000, be=0x2, comment="CA, FLR event and reset",
+                expect=cse.STATUS_CA)
+    cases.read(rid, DEVICE_CONTROL)
+    cases.read(rid, SCRATCH)
+    cases.drain()
+    cases.apb_check(cse.APB_ECC_COUNT)
+
+    cases.note("PF FLR of an uncorrectable Device Control word, PF2 with VFs enabled")
+    cases.write(cases.pf_rid(2), SCRATCH, 0x2222_0002)
+    cases.apb_write(cse.APB_INJECT_LOW, 1 << 4)
+    cases.apb_write(cse.APB_INJECT_HIGH, cse.INJECT_ARM | 1 << 0)
+    cases.write(cases.pf_rid(2), DEVICE_CONTROL, 0x0000_0055, be=0x1)
+    cases.write(cases.pf_rid(2), DEVICE_CONTROL, 0x0000_8000, be=0x2, comment="CA, PF FLR",
+                expect=cse.STATUS_CA)
+    cases.wait_sweep()
+    for dword in [DEVICE_CONTROL, SCRATCH, SRIOV_CONTROL]:
+        cases.read(cases.pf_rid(2), dword)
+    cases.read(rid, SCRATCH, comment="UR", expect=cse.STATUS_UR)
+    cases.apb_check(cse.APB_ECC_COUNT)
+    cases.apb_write(cse.APB_ECC_COUNT, 0xFFFF_FFFF)
 
 
 def debug_reads(cases):
@@ -987,6 +1018,7 @@ def build():
     bar_registers(cases)
     ecc(cases)
     ecc_recovery(cases)
+    ecc_flr(cases)
     debug_reads(cases)
     bus_wrap(cases)
     return cases

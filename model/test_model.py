@@ -381,6 +381,54 @@ def test_ecc_single_and_double_errors():
     assert read(model, 0x0000, AER_STATUS) == (cse.STATUS_SC, 0)
 
 
+def test_flr_of_uncorrectable_device_control():
+    model = ready_model()
+    enable_vfs(model, 0, 3)
+    vf_rid = model.vf_rid(0, 2)
+    write(model, vf_rid, SCRATCH, 0x22)
+    model.apb_write(cse.APB_INJECT_LOW, 0x0001_0001)
+    model.apb_write(cse.APB_INJECT_HIGH, cse.INJECT_ARM)
+    write(model, vf_rid, DEVICE_CONTROL, 0x3, be=0x1)
+    model.apb_write(cse.APB_ECC_COUNT, 0)
+    model.events.clear()
+
+    assert write(model, vf_rid, DEVICE_CONTROL, 0x8000, be=0x1) == (cse.STATUS_CA, 0)
+    assert read(model, vf_rid, DEVICE_CONTROL) == (cse.STATUS_CA, 0)
+    assert model.events == []
+
+    # Stored 0x0000_0803 with data bits 0 and 16 flipped
+    assert write(model, vf_rid, DEVICE_CONTROL, 0x8000, be=0x2) == (cse.STATUS_CA, 0)
+    assert model.events == [(0x002, cse.CODE_FLR, 0x0001_0002)]
+    assert read(model, vf_rid, DEVICE_CONTROL) == (cse.STATUS_SC, 0x0000_0810)
+    assert read(model, vf_rid, SCRATCH) == (cse.STATUS_SC, 0xA500_0000)
+    assert read(model, model.vf_rid(0, 1), DEVICE_CONTROL) == (cse.STATUS_SC, 0x0000_0810)
+    assert model.apb_read(cse.APB_ECC_COUNT) == 3 << 16
+    model.apb_write(cse.APB_DEBUG_SELECT, 1 << 12 | 0x002)
+    assert model.apb_read(cse.APB_DEBUG_DATA) == 0x0000_0810
+    assert not model.apb_read(cse.APB_DEBUG_CHECK) & cse.DEBUG_UNCORRECTABLE
+
+    enable_vfs(model, 1, 10)
+    vf_rid = model.vf_rid(1, 4)
+    write(model, vf_rid, SCRATCH, 0x44)
+    write(model, 0x0001, SCRATCH, 0x11)
+    model.apb_write(cse.APB_INJECT_LOW, 1 << 4)
+    model.apb_write(cse.APB_INJECT_HIGH, cse.INJECT_ARM | 0x1)
+    write(model, 0x0001, DEVICE_CONTROL, 0x55, be=0x1)
+    model.apb_write(cse.APB_ECC_COUNT, 0)
+    model.events.clear()
+
+    # Stored 0x0000_2855 with data bit 4 and check bit 0 flipped
+    assert write(model, 0x0001, DEVICE_CONTROL, 0x8000, be=0x2) == (cse.STATUS_CA, 0)
+    assert model.events == [(0x400, cse.CODE_FLR, 0x0000_0045), (0x400, cse.CODE_VF_ENABLE, 0)]
+    assert not model.vf_enabled(1)
+    assert read(model, 0x0001, DEVICE_CONTROL) == (cse.STATUS_SC, 0x0000_2810)
+    assert read(model, 0x0001, SCRATCH) == (cse.STATUS_SC, 0x7100_0001)
+    assert read(model, vf_rid, SCRATCH)[0] == cse.STATUS_UR
+    enable_vfs(model, 1, 10)
+    assert read(model, vf_rid, SCRATCH) == (cse.STATUS_SC, 0xA500_0001)
+    assert model.apb_read(cse.APB_ECC_COUNT) == 1 << 16
+
+
 def test_ecc_counters_saturate():
     model = ready_model()
     model.apb_write(cse.APB_INJECT_LOW, 1)
