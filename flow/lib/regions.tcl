@@ -3,6 +3,8 @@
 # Buffers that repair adds join no region, and the detailed placer keeps
 # them out of every region's rows. Each one in a region's tier joins the
 # nearest region there, so that it can stay beside the logic it drives.
+# A cell's tier is judged at its centre, because repair puts a port's buffer
+# on the pin, just outside the rows, where the placer finds it no site.
 proc join_regions {} {
     set block [ord::get_db_block]
     set regions {}
@@ -18,6 +20,7 @@ proc join_regions {} {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         lassign [$inst getLocation] x y
+        set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
         set nearest ""
         set distance 0
         foreach region $regions {
