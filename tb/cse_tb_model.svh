@@ -22,6 +22,10 @@ class cse_model;
   logic [14:0]  debug_select;
   bit           debug_uncorrectable;
 
+  // Set while an INIT write crosses from the APB clock: a request accepted then is served
+  // from the state before the sweep or completes with CRS.
+  bit           init_written;
+
   // A write to SR-IOV Control or NumVFs changes which VFs exist. A status-set accepted
   // shortly after it may be judged against either register state, so we keep the state
   // from before the write for a few cycles.
@@ -154,7 +158,8 @@ class cse_model;
   endfunction
 
   function void expect_event(input int func, input int code, input logic [31:0] value,
-                                       input bit ambiguous, input logic [31:0] alternative);
+                                       input bit ambiguous, input logic [31:0] alternative,
+                                       input logic [31:0] unknown = '0);
     event_t e;
     e = '0;
     e.func = 12'(func);
@@ -162,6 +167,7 @@ class cse_model;
     e.value = value;
     e.ambiguous = ambiguous && alternative != value;
     e.alternative = alternative;
+    e.unknown = unknown;
     events.push_back(e);
   endfunction
 
@@ -192,6 +198,7 @@ class cse_model;
     uncorrectable = 0;
     debug_select = '0;
     debug_uncorrectable = 1'b0;
+    init_written = 1'b0;
   endfunction
 
   function void core_reset();
@@ -265,6 +272,26 @@ class cse_model;
     decode_swept[pf] = 1'b0;
   endfunction
 
+  function void function_level_reset(input int func, input longint accepted, input logic [31:0] value,
+                                     input bit ambiguous, input logic [31:0] other,
+                                     input logic [31:0] unknown);
+    int pf;
+    bit enabled_before;
+    pf = func / 1024;
+    expect_event(func, EVENT_FLR, value, ambiguous, other, unknown);
+    if (func % 1024 != 0) begin
+      sweep_function(func);
+      return;
+    end
+    enabled_before = pf_reg[pf * 20][0];
+    note_decode_change(pf, accepted);
+    sweep_function(func);
+    load_pf_registers(pf);
+    sweep_vfs(pf);
+    decode_swept[pf] = 1'b1;
+    if (enabled_before) expect_event(func, EVENT_VF_ENABLE, pf_reg[pf * 20], 1'b0, '0);
+  endfunction
+
   // configuration request, applied in acceptance order
   function void apply_request(input request_item_t item, input longint accepted);
     completion_t completion;
@@ -284,8 +311,8 @@ class cse_model;
     logic [31:0] old;
     logic [31:0] updated;
     logic [31:0] other;
+    logic [31:0] exact;
     bit          ambiguous;
-    bit          enabled_before;
 
     request = item.request;
     completion = '0;
@@ -299,6 +326,7 @@ class cse_model;
       return;
     end
     completion.retry_allowed = item.retry_allowed;
+    completion.retry_possible = init_written;
 
     func = decode_rid(request.rid, pf_rule);
     if (func < 0) begin
@@ -326,6 +354,14 @@ class cse_model;
           count_uncorrectable();
           completion.status = CA;
           completions.push_back(completion);
+
+          // The FLR goes ahead. Its event carries the damaged word merged with the write, of
+          // which only the bits that the write sets, and bit 15, are known.
+          if (request.write && code == EVENT_FLR && request.be[1] && request.data[15]) begin
+            exact = byte_bits(request.be) & (writable & ~rw1c | rw1c & request.data) | 32'h0000_8000;
+            function_level_reset(func, accepted, merge_write(slot_value[address], request.data, request.be, writable, rw1c),
+                                 1'b0, '0, ~exact);
+          end
           return;
         end
         if (slot_error[address] == 2'd1) count_corrected();
@@ -363,25 +399,20 @@ class cse_model;
     endcase
     completions.push_back(completion);
 
-    if (!request.write || kind == 0) return;
+    if (!request.write) return;
+
+    // A dword without state sends its event with the template value and resets nothing
+    if (kind == 0) begin
+      if (code == EVENT_FLR ? request.be[1] && request.data[15]
+                            : code >= EVENT_BME && code <= EVENT_VF_ENABLE && request.be != 4'h0)
+        expect_event(func, code, value, 1'b0, '0);
+      return;
+    end
 
     // side effects of the write
     case (code)
       EVENT_FLR: begin
-        if (request.be[1] && request.data[15]) begin
-          expect_event(func, EVENT_FLR, updated, ambiguous, other);
-          if (vf != 0) begin
-            sweep_function(func);
-          end else begin
-            enabled_before = pf_reg[pf * 20][0];
-            note_decode_change(pf, accepted);
-            sweep_function(func);
-            load_pf_registers(pf);
-            sweep_vfs(pf);
-            decode_swept[pf] = 1'b1;
-            if (enabled_before) expect_event(func, EVENT_VF_ENABLE, pf_reg[pf * 20], 1'b0, '0);
-          end
-        end
+        if (request.be[1] && request.data[15]) function_level_reset(func, accepted, updated, ambiguous, other, '0);
       end
       EVENT_BME, EVENT_MSIX: begin
         if (request.be != 4'h0) expect_event(func, code, updated, ambiguous, other);

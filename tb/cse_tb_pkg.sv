@@ -50,6 +50,7 @@ localparam int DW_PAGE_SIZE = 'h58;
 localparam int DW_VF_BAR0 = 'h59;
 
 // free dwords that some runs load with entries of their own
+localparam int DW_HEADER_SPARE = 'h0E;
 localparam int DW_REGISTER_ALIAS = 'h60;
 localparam int DW_SPARE = 'h7E;
 
@@ -89,6 +90,7 @@ typedef struct packed {
   logic [31:0] alternative;
   logic        ambiguous;
   logic        retry_allowed;
+  logic        retry_possible;
   logic [63:0] accepted;
 } completion_t;
 
@@ -98,6 +100,7 @@ typedef struct packed {
   logic [31:0] value;
   logic [31:0] alternative;
   logic        ambiguous;
+  logic [31:0] unknown;
 } event_t;
 
 localparam int DECODE_WINDOW = 8;

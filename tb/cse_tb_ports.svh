@@ -34,6 +34,7 @@ longint latency_worst = 0;
 longint latency_last = 0;
 bit     head_timed = 1'b0;
 bit     retry_phase_over = 1'b0;
+bit     init_retry_seen = 1'b0;
 longint first_normal_accept = -1;
 longint last_retry_accept = -1;
 longint core_reset_released = -1;
@@ -132,6 +133,15 @@ function automatic void check_completion();
     first_normal_accept = expected.accepted;
   end
 
+  // around an INIT write, old state then CRS, in acceptance order
+  if (expected.retry_possible && cpl_status == CRS && cpl_tag == expected.tag) begin
+    init_retry_seen = 1'b1;
+    if (cpl_data != 32'h0) report_error($sformatf("CRS completion tag %02h carries data %08h", cpl_tag, cpl_data));
+    return;
+  end
+  if (expected.retry_possible && init_retry_seen)
+    report_error($sformatf("completion tag %02h served from the state before INIT after an earlier CRS", cpl_tag));
+
   if (cpl_tag != expected.tag || cpl_status != expected.status
       || (cpl_data != expected.data && !(expected.ambiguous && cpl_data == expected.alternative)))
     report_error($sformatf("completion tag %02h status %03b data %08h, expected tag %02h status %03b data %08h%s (accepted at cycle %0d)",
@@ -148,7 +158,8 @@ function automatic void check_event();
   end
   expected = model.events.pop_front();
   if (evt_func != expected.func || evt_code != expected.code
-      || (evt_value != expected.value && !(expected.ambiguous && evt_value == expected.alternative)))
+      || (((evt_value ^ expected.value) & ~expected.unknown) != 32'h0
+          && !(expected.ambiguous && ((evt_value ^ expected.alternative) & ~expected.unknown) == 32'h0)))
     report_error($sformatf("event function %03h code %0d value %08h, expected function %03h code %0d value %08h",
                            evt_func, evt_code, evt_value, expected.func, expected.code, expected.value));
 endfunction

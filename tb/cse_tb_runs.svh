@@ -309,6 +309,72 @@ task automatic run_latency();
   $display("FIGURE latency_cycles %0d", latency_worst);
   if (latency_worst > LATENCY_LIMIT)
     report_error($sformatf("worst latency %0d cycles, above %0d", latency_worst, LATENCY_LIMIT));
+
+  coded_write_latency();
+endtask
+
+// Latency of a read of VF 9 of PF 3 accepted in the cycle after a write
+task automatic latency_behind_write(input logic [11:0] func, input int dword, input logic [31:0] data,
+                                    input logic [3:0] be, output longint latency);
+  longint start;
+  start = cycle + 4;
+  push_write(func, dword, data, be, start);
+  probe_tag = upcoming_tag();
+  probe_valid = -1;
+  push_read(12'hC09, DW_LINK_CONTROL, start + 1);
+  wait_quiet();
+  latency = probe_valid - probe_accept - 1;
+  probe_tag = -1;
+endtask
+
+// Cycles over which 64 writes to one dword of VF 1 to VF 16 of PF 1 are accepted
+task automatic write_stream_span(input int dword, output longint span);
+  longint first;
+  longint last;
+  for (int i = 0; i < 64; i++) push_write(12'(1024 + i % 16 + 1), dword, 32'(i), 4'hF);
+  watch_request_accepts(64, first, last);
+  wait_quiet();
+  span = last - first + 1;
+endtask
+
+// Code 4 on a dword without state, or on a VF dword, sends the event only. Neither can start
+// a sweep, so neither may hold the requests behind it. A write to SR-IOV Control that leaves
+// VF Enable set holds decode for three cycles, like a write to NumVFs, and no longer.
+task automatic coded_write_latency();
+  localparam int DECODE_HOLD_LIMIT = 14;
+  longint latency;
+  longint span;
+  longint plain_span;
+  load_template_entry(1, 0, DW_HEADER_SPARE, cse_template_plan::make_entry(32'h0E0E_0001, '0, '0, 0, 0, EVENT_VF_ENABLE));
+  load_template_entry(1, 1, DW_SPARE, cse_template_plan::make_entry(32'h0, 32'hFFFF_FFFF, '0, 1, 6, EVENT_VF_ENABLE));
+
+  latency_behind_write(12'h401, DW_LINK_CONTROL, 32'h0000_1111, 4'hF, latency);
+  note($sformatf("read behind a plain VF write: %0d cycles", latency));
+  if (latency > LATENCY_LIMIT) report_error($sformatf("read behind a plain VF write took %0d cycles", latency));
+
+  latency_behind_write(12'h400, DW_HEADER_SPARE, 32'h0000_0001, 4'hF, latency);
+  note($sformatf("read behind a write to a code 4 PF dword without state: %0d cycles", latency));
+  if (latency > LATENCY_LIMIT)
+    report_error($sformatf("read behind a write to a code 4 PF dword without state took %0d cycles", latency));
+
+  latency_behind_write(12'h405, DW_SPARE, 32'h0000_0000, 4'hF, latency);
+  note($sformatf("read behind a write to a code 4 VF dword: %0d cycles", latency));
+  if (latency > LATENCY_LIMIT) report_error($sformatf("read behind a write to a code 4 VF dword took %0d cycles", latency));
+
+  latency_behind_write(12'h400, DW_NUM_VFS, 32'd16, 4'b0011, latency);
+  note($sformatf("read behind a NumVFs write: %0d cycles", latency));
+  if (latency > DECODE_HOLD_LIMIT) report_error($sformatf("read behind a NumVFs write took %0d cycles", latency));
+
+  latency_behind_write(12'h400, DW_SRIOV_CONTROL, 32'h0000_0011, 4'b0001, latency);
+  note($sformatf("read behind an SR-IOV Control write that keeps VF Enable: %0d cycles", latency));
+  if (latency > DECODE_HOLD_LIMIT)
+    report_error($sformatf("read behind an SR-IOV Control write that keeps VF Enable took %0d cycles", latency));
+
+  write_stream_span(DW_LINK_CONTROL, plain_span);
+  write_stream_span(DW_SPARE, span);
+  note($sformatf("64 writes to VFs across all banks accepted over %0d cycles, %0d to a code 4 dword",
+                 plain_span, span));
+  if (span > 64 + 4) report_error($sformatf("64 writes to a code 4 VF dword took %0d cycles", span));
 endtask
 
 // 4: sustained workload
@@ -562,6 +628,7 @@ task automatic run_ecc();
   longint start;
   bring_up();
   enable_vfs(0, 32);
+  enable_vfs(1, 32);
   enable_vfs(2, 32);
   wait_quiet();
   apb_write(APB_ECC_COUNT, 32'h0);
@@ -647,6 +714,7 @@ task automatic run_ecc();
   push_read(func, DW_DEVICE_CONTROL, start + 14);
   wait_quiet();
   apb_check(APB_ECC_COUNT);
+  for (int pf_reset = 0; pf_reset < 2; pf_reset++) flr_over_double_error(pf_reset == 1 ? 12'h400 : 12'h405);
 
   // sweeps write clean words over the errors
   push_write(12'h000, DW_SRIOV_CONTROL, 32'h0, 4'h1);
@@ -694,6 +762,46 @@ task automatic run_ecc();
   apb_check(APB_ECC_COUNT);
   apb_write(APB_ECC_COUNT, 32'h0);
   apb_check(APB_ECC_COUNT);
+endtask
+
+// The FLR write completes with CA, since the word it merges into is damaged, but it still sends
+// its event and resets the function. The sweep rewrites every slot, the damaged one included.
+task automatic flr_over_double_error(input logic [11:0] func);
+  int image;
+  image = func[9:0] == 0 ? 0 : 1;
+  push_write(func, DW_COMMAND, 32'h0000_0004);
+  push_write(func, DW_INTERRUPT, 32'h0000_00A5, 4'h1);
+  push_write(func, DW_LINK_CONTROL, 32'h0000_0A41);
+  push_write(func, DW_MSIX, 32'hC000_0000);
+  push_status(func, DW_AER_UNCORRECTABLE, 32'h0000_0010);
+  push_status(func, DW_AER_CORRECTABLE, 32'h0000_0041);
+  if (image == 0) begin
+    push_write(func, DW_DEVICE_CONTROL2, 32'h0000_041F);
+    push_write(func, DW_PAGE_SIZE, 32'h0000_0010);
+    push_write(func, DW_AER_MASK, 32'h0000_F030);
+  end
+  wait_quiet();
+
+  apb_write(APB_INJECT_LOW, 32'h0000_0030);
+  apb_write(APB_INJECT_HIGH, 32'h8000_0000);
+  push_write(func, DW_DEVICE_CONTROL, 32'h0000_0000);
+  wait_quiet();
+  apb_write(APB_ECC_COUNT, 32'h0);
+  push_write(func, DW_DEVICE_CONTROL, 32'h0000_8000, 4'b0010);
+  wait_quiet();
+  apb_check(APB_ECC_COUNT);
+
+  for (int dword = 0; dword < 128; dword++)
+    if (planned_entry(int'(func[11:10]), image, dword) != '0) push_read(func, dword);
+  wait_quiet();
+  apb_write(APB_DEBUG_SELECT, {17'h0, 3'd1, func});
+  apb_check(APB_DEBUG_DATA);
+  apb_check(APB_DEBUG_CHECK);
+  apb_write(APB_ECC_COUNT, 32'h0);
+  if (image == 0) begin
+    enable_vfs(int'(func[11:10]), 32);
+    wait_quiet();
+  end
 endtask
 
 // 7: function level reset and VF Enable sweeps
@@ -1237,6 +1345,84 @@ task automatic run_init();
     push_read(12'(i % 4 * 1024 + i / 4 + 1), DW_AER_CORRECTABLE);
     push_read(12'(i % 4 * 1024 + i / 4 + 1), DW_AER_UNCORRECTABLE);
   end
+  wait_quiet();
+
+  init_under_traffic();
+endtask
+
+// INIT under traffic. A request accepted before the INIT write reaches the core is served from
+// the state before the sweep, and one accepted after it completes with CRS, all at the normal
+// latency. The sweep then brings every slot and register back to its template value, those
+// that the status-sets beside the reads set included.
+task automatic init_under_traffic();
+  int read_dwords[$];
+  int unnamed_registers[$];
+  logic [11:0] func;
+  longint start;
+  int polls;
+  read_dwords = '{DW_COMMAND, DW_BAR0, DW_BAR1, DW_INTERRUPT, DW_DEVICE_CONTROL, DW_LINK_CONTROL, DW_MSIX,
+                  DW_DEVICE_CONTROL2, DW_AER_MASK, DW_AER_CORRECTABLE_MASK, DW_AER_CONTROL, DW_SRIOV_CONTROL,
+                  DW_NUM_VFS, DW_PAGE_SIZE, DW_VF_BAR0, DW_VF_BAR0 + 1, DW_VF_BAR0 + 2, DW_VF_BAR0 + 3};
+  unnamed_registers = '{12, 14, 17, 18, 19};
+
+  // every slot and register away from its template value
+  for (int pf = 0; pf < 4; pf++) begin
+    func = 12'(pf * 1024);
+    push_write(func, DW_COMMAND, 32'h0000_0546);
+    push_write(func, DW_BAR0, 32'hABCD_4000);
+    push_write(func, DW_BAR1, 32'h1234_5678);
+    push_write(func, DW_INTERRUPT, 32'h0000_00A5, 4'h1);
+    push_write(func, DW_DEVICE_CONTROL, 32'h0000_4C0F);
+    push_write(func, DW_LINK_CONTROL, 32'h0000_0A41);
+    push_write(func, DW_MSIX, 32'hC000_0000);
+    push_write(func, DW_DEVICE_CONTROL2, 32'h0000_041F);
+    push_write(func, DW_AER_MASK, 32'h0000_F030);
+    push_write(func, DW_AER_CORRECTABLE_MASK, 32'h0000_0001);
+    push_write(func, DW_AER_CONTROL, 32'h0000_0140);
+    push_write(func, DW_PAGE_SIZE, 32'h0000_0010);
+    for (int i = 0; i < 6; i++) push_write(func, DW_VF_BAR0 + i, 32'hFFFF_FFFF);
+    push_status(func, DW_AER_UNCORRECTABLE, 32'h0000_0010);
+    push_status(func, DW_AER_CORRECTABLE, 32'h0000_0001);
+    for (int vf = 1; vf <= 4; vf++) push_write(func + 12'(vf), DW_LINK_CONTROL, 32'h0000_5A5A);
+  end
+  wait_quiet();
+  for (int pf = 0; pf < 4; pf++)
+    foreach (unnamed_registers[i]) apb_write(pf_reg_address(pf, unnamed_registers[i]), 32'h5A5A_0000 | 32'(i));
+
+  // reads of PF0 to PF3 in turn and status-sets to the other PFs, one of each a cycle
+  latency_worst = 0;
+  init_retry_seen = 1'b0;
+  start = cycle + 4;
+  for (int i = 0; i < 400; i++) begin
+    push_read(12'(i % 4 * 1024), read_dwords[i / 4 % read_dwords.size()], start + i);
+    push_status(12'((i + 2) % 4 * 1024), i % 8 < 4 ? DW_AER_UNCORRECTABLE : DW_AER_CORRECTABLE, 32'hFFFF_FFFF,
+                start + i);
+  end
+  wait_cycles(100);
+  @(posedge pclk);
+  model.init_written = 1'b1;
+  apb_write(APB_CONTROL, 32'h2);
+  model.init_written = 1'b0;
+  model.ready = 1'b0;
+  wait_quiet();
+  note($sformatf("worst latency across the INIT write %0d cycles, CRS %0s", latency_worst,
+                 init_retry_seen ? "seen" : "not seen"));
+  if (latency_worst > LATENCY_LIMIT)
+    report_error($sformatf("worst latency across the INIT write %0d cycles, above %0d", latency_worst, LATENCY_LIMIT));
+
+  apb_poll(APB_STATUS, 32'h4, 32'h4, polls);
+  model.initialise();
+  for (int pf = 0; pf < 4; pf++) begin
+    for (int dword = 0; dword < 128; dword++)
+      if (planned_entry(pf, 0, dword) != '0) push_read(12'(pf * 1024), dword);
+    foreach (unnamed_registers[i]) apb_check(pf_reg_address(pf, unnamed_registers[i]));
+  end
+  wait_quiet();
+  for (int pf = 0; pf < 4; pf++) enable_vfs(pf, 20);
+  for (int pf = 0; pf < 4; pf++)
+    for (int vf = 1; vf <= 4; vf++)
+      for (int dword = 0; dword < 128; dword++)
+        if (planned_entry(pf, 1, dword) != '0) push_read(12'(pf * 1024 + vf), dword);
   wait_quiet();
 endtask
 
