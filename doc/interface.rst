@@ -356,11 +356,16 @@ dword's new value:
      -
    * - 4 VF Enable
      - the write has at least one enabled byte
-     - when this write takes VF Enable (PF register 0, bit 0) of a PF from 1 to 0, the PF's VFs are reset (below); a code 4 dword of a VF sends the event only, and an APB write to PF_REG starts no reset
+     - when this write takes VF Enable (PF register 0, bit 0) of a PF from 1 to 0, the PF's VFs are reset (below); any other code 4 dword, of a PF or a VF, sends the event only, and an APB write to PF_REG starts no reset
 
-No event is sent for a write that completes with CA or CRS, or for a write
-to a function that no longer exists. An FLR or VF Enable write that completes
-with CA starts no reset, and the traffic behind it goes on. Events leave in the order of the writes
+No event is sent for a write that completes with CRS, or for a write to a
+function that no longer exists. A write that completes with CA sends no
+event, except an FLR write. Whether an FLR happens depends on the write
+alone, so an FLR write whose slot read finds an uncorrectable error still
+completes with CA, but sends its event and resets the function, and the
+reset rewrites the damaged word. Its event then carries the write merged
+into the damaged word as the decoder returns it, so only the bits that the
+write sets are exact. Events leave in the order of the writes
 that cause them, and none is ever dropped. While ``evt_ready`` is low the
 event queue fills, and a write that would need an event waits at issue, which
 in time holds ``req_ready`` low.
@@ -432,7 +437,11 @@ every PF register file from its template, and clears VF Enable. It takes about
 completes with CRS (whatever it would decode to, and without capturing
 ``BUS``) and every status-set is dropped, in order and without touching
 state. Writing INIT again runs the sweep again, and READY is low until it
-ends. CLEAR does not change READY. If CLEAR and INIT are written together,
+ends. Every access accepted before the INIT write reaches the core is served
+from the state before the sweep, which starts only once all of them have
+left issue and written back, and every request accepted after it completes
+with CRS at the normal latency. An access accepted while the write crosses
+from the APB clock may fall on either side. CLEAR does not change READY. If CLEAR and INIT are written together,
 only CLEAR acts. The PF registers are undefined until the first
 initialisation sweep. A request accepted in the cycle after ``STATUS.READY`` rises is served
 normally.
@@ -455,9 +464,11 @@ One configuration access and one status-set are accepted in every cycle
 * no bank is given more than its single port can serve: one read each cycle,
   or one write or status-set every two cycles, with short bursts of writes at
   full rate,
-* no sweep is running and no write that can start one is in flight, and no
-  configuration write to a PF's SR-IOV Control or NumVFs dword is in flight
-  (it holds decode for three cycles),
+* no sweep is running and no write that can start one is in flight (an FLR
+  write, with ``be[1]`` and ``data[15]``, or a PF write to SR-IOV Control
+  that can clear VF Enable), and no configuration write to a PF's SR-IOV
+  Control or NumVFs dword is in flight (it holds decode for three cycles, so
+  the request behind it completes after 14),
 * no APB access is under way (an APB access takes priority at a template
   macro or at issue, and costs the stream that cycle).
 
@@ -661,3 +672,21 @@ Changes after the freeze
      - review: the registers carried no information (their D input was a
        constant from the issue unit), so synthesis removed them and sign-off
        had to list them as retimed
+   * - ``cse_west_port``, ``cse_rid_decoder``, ``cse_side_effect``: a pair
+       keeps whether the engine was ready when it was accepted, and decode
+       marks CRS from that; INIT no longer holds issue, and the sweep waits
+       until every half accepted up to the INIT write has left issue
+     - report: a read accepted while INIT was written waited through the
+       whole sweep and was then served from the new state, every request
+       behind it waited too, and a status-set accepted then was applied
+       after the sweep (testbench run ``init``)
+   * - ``cse_template_store``: a code 4 write starts a sweep, and holds issue,
+       only when it is a PF write to SR-IOV Control that can clear VF Enable
+     - report: every write to a code 4 dword held issue, so a read behind one
+       completed after 19 cycles and a stream of such writes ran at 0.11 a
+       cycle (testbench run ``latency``)
+   * - ``cse_side_effect``: an FLR write resets the function and sends its
+       event even when its slot read finds an uncorrectable error
+     - report: an FLR of a function whose Device Control word was
+       uncorrectable reset nothing, so the function could never be reset
+       (testbench run ``ecc``)

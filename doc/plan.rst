@@ -278,7 +278,7 @@ soon as ``s`` equals that bit's column, without waiting for the parity tree.
      - three or more errors, uncorrectable
    * - 0
      - not 0
-     - double error, uncorrectable (a data bit may be flipped, but the word is not used)
+     - double error, uncorrectable (a data bit may be flipped, and the word is used only in the event of an FLR write)
 
 Pipeline and latency
 --------------------

@@ -1,37 +1,8 @@
 # Worst setup slack of every bank's distribution and return paths at the slow corner
 
-# inputs
-foreach name {CHECK_DATABASE CHECK_REPORT} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "bank_paths: FAIL, $name is not set"
-        exit 1
-    }
-}
-set database $::env(CHECK_DATABASE)
-set report $::env(CHECK_REPORT)
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-foreach file [concat [list $database] $spef] {
-    if {![file isfile $file]} {
-        puts "bank_paths: FAIL, no file at $file"
-        exit 1
-    }
-}
-
 # design and parasitics
-set root [file normalize [file join [file dirname [info script]] ..]]
-source [file join $root flow lib open.tcl]
-
-# The SDC propagates the clocks only once a clock tree is built, that is from
-# stage 4 on.
-set ::clock_tree_built [expr {[regexp {^(\d+)_} [file tail $database] -> stage] && $stage >= 4}]
-read_db $database
-read_sdc [file join $root constraints func.sdc]
-if {$spef ne ""} {
-    read_spef $spef
-} else {
-    source $design(platform)/setRC.tcl
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] open_check.tcl]
+open_check bank_paths func.sdc
 
 # Synthesis names each flop after the RTL variable it holds, in the module
 # that holds it: the issue unit's bus registers are issue.op_*, the station's

@@ -79,6 +79,7 @@ prepare() {
 openroad_tcl=(openroad -exit -no_init -no_splash -threads "$threads")
 openroad_python=(openroad -python -exit -no_splash -threads "$threads")
 bank_paths=(env FLOW_BUILD="$work/flow" FLOW_THREADS="$threads" CHECK_SPEF= "${openroad_tcl[@]}" scripts/bank_paths.tcl)
+scan_en_hold=(env FLOW_BUILD="$work/flow" FLOW_THREADS="$threads" CHECK_SPEF= "${openroad_tcl[@]}" scripts/scan_en_hold.tcl)
 
 defect_database() {
     "${openroad_python[@]}" scripts/defect_database.py "$@"
@@ -146,6 +147,15 @@ prepare bank_paths_slow_bank defect_database bank-path "$placed_database" "$work
         env CHECK_DATABASE="$work/slow_bank.odb" CHECK_REPORT="$work/bank_paths_slow_bank.txt" "${bank_paths[@]}"
 run_case bank_paths_missing "no database" fail '^bank_paths: FAIL, no file at' \
     env CHECK_DATABASE="$missing/3_place.odb" CHECK_REPORT="$work/bank_paths_missing.txt" "${bank_paths[@]}"
+
+# scan enable hold
+run_case scan_en_hold_good "$(basename "$placed_database")" pass '^scan_en_hold: pass' \
+    env CHECK_DATABASE="$placed_database" CHECK_REPORT="$work/scan_en_hold_good.txt" "${scan_en_hold[@]}"
+run_case scan_en_hold_early "scan_en changing 1.0 ns before the clk edge" fail '^scan_en_hold: FAIL, slow hold -' \
+    env CHECK_SCAN_EN_WINDOW="-1000 4000" CHECK_DATABASE="$placed_database" CHECK_REPORT="$work/scan_en_hold_early.txt" \
+    "${scan_en_hold[@]}"
+run_case scan_en_hold_missing "no database" fail '^scan_en_hold: FAIL, no file at' \
+    env CHECK_DATABASE="$missing/3_place.odb" CHECK_REPORT="$work/scan_en_hold_missing.txt" "${scan_en_hold[@]}"
 
 # reset
 run_case reset_x_good "RTL of design.json" pass '^reset_x: pass' \

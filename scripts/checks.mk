@@ -7,11 +7,15 @@ FLOORPLAN_DATABASE ?= $(BUILD)/3_place_gp.odb
 SCAN_NETLIST       ?= $(BUILD)/3_scan.v
 CHECK_LIBRARIES    ?= $(BUILD)/lib
 
-.PHONY: check-bank-paths check-slvt check-reset-x check-reset-x-netlist check-selftest
+.PHONY: check-bank-paths check-scan-en-hold check-slvt check-reset-x check-reset-x-netlist check-selftest
 
 check-bank-paths: $(BUILD)/lib/.unpacked
 	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(BUILD)/reports/bank_paths.txt \
 	    $(OPENROAD) scripts/bank_paths.tcl
+
+check-scan-en-hold: $(BUILD)/lib/.unpacked
+	CHECK_DATABASE=$(CHECK_DATABASE) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(BUILD)/reports/scan_en_hold.txt \
+	    $(OPENROAD) scripts/scan_en_hold.tcl
 
 check-slvt:
 	openroad -python -exit -no_splash scripts/check_slvt.py $(CHECK_DATABASE)

@@ -28,6 +28,7 @@ own_checks() {
     step floorplan python3 scripts/check_floorplan.py $build/3_place_gp.odb
     step slvt openroad -python -exit -no_splash scripts/check_slvt.py $build/6_final.odb
     step bank_paths make --no-print-directory check-bank-paths CHECK_DATABASE=$build/6_final.odb CHECK_SPEF=$build/6_final.spef
+    step scan_en_hold make --no-print-directory check-scan-en-hold CHECK_DATABASE=$build/6_final.odb CHECK_SPEF=$build/6_final.spef
     step scan_shift bash scripts/scan_shift.sh $build/6_final.v
     step reset_x bash scripts/reset_x.sh
     step reset_x_netlist env RESET_X_WORK=$build/reset_x_netlist bash scripts/reset_x.sh $build/6_final.v
@@ -59,7 +60,7 @@ cat "$logs/own_checks.log" "$logs/own_views_outer.log"
 echo "sign-off: $verdict"
 cat "$outcomes"
 failed=$(grep -c -v '^pass' "$outcomes")
-[ "$(wc -l < "$outcomes")" -eq 7 ] || { echo "own checks: $(wc -l < "$outcomes") of 7 outcomes recorded"; failed=$((failed + 1)); }
+[ "$(wc -l < "$outcomes")" -eq 8 ] || { echo "own checks: $(wc -l < "$outcomes") of 8 outcomes recorded"; failed=$((failed + 1)); }
 case $verdict in
     "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"not run") ;;
     *) failed=$((failed + 1)) ;;
