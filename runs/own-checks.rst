@@ -370,3 +370,37 @@ the check passed with a worst spine slack of +63.6 ps (channel 0 return).
 ``scripts/defect_database.py`` now slows ``bank.input_valid_reg`` (the flop
 that the enable of a bank's access clock gate was named after before); the
 self-test has not been run again on a database with the new names.
+
+Scan enable window
+------------------
+
+``scripts/scan_en_hold.tcl`` times every path from ``scan_en`` in the
+shift mode's constraints with ``scan_en`` free and its window as input
+delays (1.0 ns early, 4.0 ns late, from the ``clk`` edge at the pin), at
+the slow and fast corners, and fails on a negative slack, on fewer
+endpoints than SE pins, or on a missing input. Its three self-test cases
+were run by hand on commit 79e65c1, with the detailed placement
+``3_place.odb`` of run release-10 (placement parasitics, ideal clocks),
+as ``scripts/check_selftest.sh`` runs them; the rest of the self-test was
+not run again::
+
+    scan_en window 1.0 to 4.0 ns after the clk edge at the pin, shift mode
+    3_place.odb, placement parasitics, 16590 SE pins
+
+    corner check       slack  endpoints  worst
+    slow   hold       1113.1      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE
+    slow   setup       479.4      16598  scan_out[2]
+    fast   hold       1059.0      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE
+    fast   setup      1133.3      16598  scan_out[2]
+    scan_en_hold: pass (table in /tmp/probe16/g.txt)
+
+With the window moved to start 1.0 ns before the edge
+(``CHECK_SCAN_EN_WINDOW="-1000 4000"``) it failed as expected::
+
+    scan_en_hold: FAIL, slow hold -886.9 ps, fast hold -941.0 ps (table in /tmp/probe16/e.txt)
+
+and with no database at the named path it failed with ``scan_en_hold:
+FAIL, no file at /nonexistent/3_place.odb``. On the scan database
+``3_scan.odb``, before repair builds the scan enable's tree, the setup from
+``scan_en`` misses by about 170 ns at the slow corner, so the check reads
+the routed database that ``make signoff`` gives it.
