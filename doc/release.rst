@@ -182,3 +182,15 @@ signoff-12 on commit 40b6ff6 gives SIGNOFF PASS with the release bars on
 that database (runs release-8 and release-9, runs/closure.rst,
 runs/signoff.rst). These commits are not released: a release
 after 1.0 needs ``make signoff`` from an empty build on its own commit.
+
+Release 1.0 has three faults at its ports that later RTL repairs, and a
+scan enable whose hold is not timed. An access accepted while INIT is
+written can wait through the whole sweep and then be served from the new
+state, every write to a VF Enable-coded dword holds issue (19 cycles for
+the request behind it), and an FLR of a function whose Device Control
+word is uncorrectable resets nothing. Integrators of release 1.0 should
+not write INIT under traffic, should give code 4 only to SR-IOV Control,
+and should keep ``scan_en`` changing at least 1.0 ns after the ``clk``
+edge at the pin. Commit 6a415e2 repairs the three faults in the RTL, with
+a testbench test for each, and times the scan enable in that window, but
+its layout is not yet built or signed off, so it is not released.

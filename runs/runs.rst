@@ -1535,3 +1535,69 @@ routing.rst and closure.rst.
      - 78,596
      - 12,947
      - SIGNOFF PASS: 29 pass (lock judged and passed), record 17 of 17 against signoff-10's runs/signoff.csv; own checks pass
+   * - release-10
+     - ``make build/simeulue_cse/6_final.gds build/simeulue_cse/route.png`` from an empty build in a fresh clone of commit 6a415e2 (the RTL repairs after release 1.0, and ``scan_en`` with a 1.0 ns minimum input delay in the layout constraints) beside the working checkout, 8 threads
+     - synthesis to scan insertion; detailed placement stopped
+     - 0.0 (synthesis, ideal clocks)
+     - 0.0
+     - 
+     - 
+     - 
+     - 62,039 synthesised
+     - 
+     - 15 min to scan insertion; detailed placement stopped with DPL-0036 on ``wire15413``, the ``scan_in[7]`` buffer that repair put at y 2.154 um, below the first row
+   * - probe-16
+     - the detailed placement of release-10's ``3_scan.odb`` with ``join_regions`` judging a cell's tier at its centre (commit 0a73575)
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every cell placed
+   * - release-10
+     - the same run continued on commit 0a73575, whose content stamps rerun it from detailed placement, 8 threads
+     - detailed placement
+     - 0.0
+     - 0.0
+     - -5.6
+     - 
+     - 
+     - 66,223
+     - 
+     - 4 min
+   * - release-10
+     - the same run, 8 threads
+     - clock tree
+     - -27.6 (``sts_valid`` into ``side_effect.init_drain``)
+     - -0.075
+     - +3.0
+     - 
+     - 
+     - 77,478
+     - 
+     - 21 min (beside the bench and mutant runs)
+   * - release-10
+     - the same run, 8 threads
+     - global route
+     - -17.1 (-122.4 before repair)
+     - -0.058
+     - +5.0 (worse of SS and FF)
+     - 0
+     - 
+     - 78,034
+     - 
+     - 22 min; the five worst paths run from ``sts_valid`` into the INIT count
+   * - release-10
+     - the same run, 12 threads
+     - detailed route, passes 0 to 6
+     - -42.9 (flow's extraction; ``template_store.apb_read_pf[1]`` into ``apb_regs.command_rdata``)
+     - -0.201
+     - -28.7 (worse of SS and FF)
+     - 
+     - 13,114, 1,537, 700, 15, 1, 1 and 0 after passes 0 to 6
+     - 78,034
+     - 
+     - 44 min

@@ -10,6 +10,10 @@ followed on later commits (runs/closure.rst).
 Closed
 ------
 
+* The RTL repairs after release 1.0, each with a testbench test that fails
+  on release 1.0's RTL and passes on commit 6a415e2 (runs ``init``,
+  ``latency`` and ``ecc``), the reference model's rule for an FLR over an
+  uncorrectable word, and ``make ci`` on them.
 * The specification (doc/interface.rst), the plan and its design review,
   the Python reference model, the two Murphi models, and the full RTL at
   ``MERGE_UNITS`` = 16 with its three changes after the freeze.
@@ -50,6 +54,24 @@ Closed
 Open
 ----
 
+* The RTL after release 1.0 (commit 6a415e2: the INIT sweep waits for the
+  accesses accepted before the INIT write instead of holding them, only a
+  write that can start a sweep holds issue, and an FLR over an
+  uncorrectable word resets the function) and the scan enable's window
+  have no layout. Run release-10, to GDS from an empty build on these
+  commits, stopped first in detailed placement (DPL-0036, mended in
+  0a73575) and then ran to ECO round 1 (global route -17.1 ps, detailed
+  route -42.9 ps of setup and -28.7 ps of hold), where it was stopped when
+  the work was committed. No sign-off run, views or routed own checks
+  exist for this RTL, and ``scripts/scan_en_hold.tcl`` has run only on the
+  detailed placement (signoff/pending).
+* The INIT count of commit 6a415e2 sits on the ``sts_valid`` input path
+  (-17.1 ps at the global route, not among the ten worst after the
+  detailed route). A version that counts a cycle late passes the bench
+  but has not been laid out.
+* The hand-off SDC of the ``shift`` mode holds ``scan_en`` by case
+  analysis like the sign-off mode; its window is stated in the
+  integration notes and timed by ``scripts/scan_en_hold.tcl`` only.
 * ``make signoff`` from an empty build on 1fa6c44 (``v1.0``) itself, run
   release-6, did not reach sign-off: ECO round 3 stopped in setup repair
   (RSZ-0074, rebuffering on a net whose incremental global route reached

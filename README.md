@@ -52,26 +52,35 @@ typical-only Liberty, so paths to and from the macros are estimates.
 
 ## Closed and open
 
-Signed off: `simeulue_cse` passes sign-off with the release bars (run
-signoff-11) and every own check, on commit 1fa6c44, tagged `v1.0`
-(doc/release.rst). signoff/pending is empty. That run's database was
-built by run release-4, one uninterrupted `make signoff` from an empty
-build on commit fa616aa, which differs from 1fa6c44 only in the pending
-row that release-4's verdict (SIGNOFF FAIL, electrical on that row
-alone) asked to remove.
+Signed off: release 1.0, commit 1fa6c44, tagged `v1.0`, passes sign-off
+with the release bars (run signoff-11) and every own check
+(doc/release.rst). Its database was built by run release-4, one
+uninterrupted `make signoff` from an empty build on commit fa616aa, which
+differs from 1fa6c44 only in a pending row. The targets table above gives
+that release's figures.
 
-Open: `make signoff` from an empty build on 1fa6c44 itself (run
-release-6) stopped in ECO round 3 (RSZ-0074 in rebuffering) and made no
-database, and the flow does not repeat exactly (detailed placement
-mirrors a few cells differently from run to run, run det-1). The ECO
-stage is mended on later commits (5171024, a3a99d6, 40b6ff6: up to five
-rounds, a skip list for such nets, SLVT for setup repair from round 3,
-SLVT fill). On release-6's own build they give SIGNOFF PASS with the
-release bars in sign-off run signoff-12 on 40b6ff6 (setup +10.7 ps, hold
-+3.6 ps at FF, 2 SLVT cells), but `make signoff` from an empty build on
-one commit with them has not been run. Also open: the thin hold margin
-(+3.4 ps at FF in release 1.0), and review rows C1 and C2
-(doc/design_review.rst). runs/status.rst gives the detail.
+Not signed off: the RTL on main. Commit 6a415e2 repairs three faults of
+release 1.0 (an access accepted while INIT is written, the issue hold
+behind every VF Enable-coded write, and the FLR of a function whose Device
+Control word is uncorrectable) and gives the scan enable a timed window of
+1.0 to 4.0 ns after the `clk` edge in place of its hold false path
+(doc/interface.rst, Changes after the freeze; doc/integration.rst, Scan).
+The testbench has a test for each repair that fails on the release 1.0 RTL
+and passes now, and `make ci` passes. The layout of this RTL is open: run
+release-10, `make` to GDS from an empty build on these commits, reached the
+ECO rounds (detailed route at -42.9 ps of setup and -28.7 ps of hold, as
+release 1.0's did before its rounds) and was stopped there when this work
+was committed, so no sign-off run, no `scripts/scan_en_hold.tcl` on a
+routed database and no views of the repaired RTL exist yet
+(runs/closure.rst, signoff/pending). No ECO script or patch is kept for
+release 1.0's database: the repairs are laid out by the full flow.
+
+Also open: `make signoff` from an empty build on one commit has reached
+SIGNOFF PASS only on v1.0's predecessor fa616aa; the flow does not repeat
+exactly (run det-1), so such a run can end elsewhere in the ECO rounds
+(run release-6). The thin hold margin (+3.4 ps at FF in release 1.0), and
+review rows C1 and C2 (doc/design_review.rst). runs/status.rst gives the
+detail.
 
 ## Building and testing
 
@@ -93,7 +102,7 @@ ends with a line of passed and failed checks.
 | `make bench` | the function group of the sign-off command |
 | `make model` | the Murphi models (outside CI, about 90 s) |
 | `make cases` | regenerates the reference model's case files in `tests/cases/` |
-| `make check-bank-paths`, `check-slvt`, `check-reset-x` | the project's own checks: per-bank spine slack, SLVT share, four-state reset simulation |
+| `make check-bank-paths`, `check-scan-en-hold`, `check-slvt`, `check-reset-x` | the project's own checks: per-bank spine slack, hold and setup from `scan_en` in its window, SLVT share, four-state reset simulation |
 | `make check-selftest` | each of the project's own checks on a good input, on a design defect and on a missing file (runs/own-checks.rst) |
 | `make views-check` | reads every hand-off view back in OpenROAD and compares the timing models with the block (`build/simeulue_cse/views/read_back.rpt`) |
 | `make integration-tables` | regenerates `doc/integration_tables.rst` from the final database and the read-back |
