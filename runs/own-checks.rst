@@ -404,3 +404,22 @@ FAIL, no file at /nonexistent/3_place.odb``. On the scan database
 ``3_scan.odb``, before repair builds the scan enable's tree, the setup from
 ``scan_en`` misses by about 170 ns at the slow corner, so the check reads
 the routed database that ``make signoff`` gives it.
+
+On release-10's detailed route (``5_2_route.odb`` with the flow's
+extraction ``5_2_route.spef``, before the ECO rounds), on commit 8c03b1f
+(``make check-scan-en-hold`` with those two files), the check passes::
+
+    scan_en window 1.0 to 4.0 ns after the clk edge at the pin, shift mode
+    5_2_route.odb, 5_2_route.spef, 16590 SE pins
+
+    corner check       slack  endpoints  worst
+    slow   hold        472.6      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE
+    slow   setup      1259.0      16598  scan_out[2]
+    fast   hold        681.5      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE
+    fast   setup      1676.4      16598  scan_out[2]
+    scan_en_hold: pass
+
+The hold from ``scan_en`` is smallest at the slow corner, where the clock
+reaches the flops latest. The ECO rounds and the final stage of this RTL
+have not been run to the end, so the check has not run on a final
+database.

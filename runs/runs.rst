@@ -1601,3 +1601,14 @@ routing.rst and closure.rst.
      - 78,034
      - 
      - 44 min
+   * - release-10
+     - the same run, 12 threads
+     - ECO round 1, routed (two route sessions)
+     - -25.1 (flow's extraction; ``template_store.apb_read_pf[1]`` into ``apb_regs.command_rdata``)
+     - -0.107
+     - -3.0 (worse of SS and FF); shift-mode +4.2
+     - 
+     - 3,829, 92, 27, 1, 1 and 0 after the second session's passes 0 to 5
+     - 78,602
+     - 
+     - 65 min: the first route session ended after 28 min with no access point on ``g_channel[3].g_bank[2].bank.entry0_addr[2]_reg/SE``, the second took 33 min; round 2 was under way when the run was stopped

@@ -63,8 +63,9 @@ Open
   0a73575) and then ran to ECO round 1 (global route -17.1 ps, detailed
   route -42.9 ps of setup and -28.7 ps of hold), where it was stopped when
   the work was committed. No sign-off run, views or routed own checks
-  exist for this RTL, and ``scripts/scan_en_hold.tcl`` has run only on the
-  detailed placement (signoff/pending).
+  exist for this RTL. ``scripts/scan_en_hold.tcl`` has run on the
+  detailed placement and the detailed route (hold from ``scan_en``
+  +472.6 ps at SS), not on a final database (signoff/pending).
 * The INIT count of commit 6a415e2 sits on the ``sts_valid`` input path
   (-17.1 ps at the global route, not among the ten worst after the
   detailed route). A version that counts a cycle late passes the bench

@@ -70,8 +70,9 @@ and passes now, and `make ci` passes. The layout of this RTL is open: run
 release-10, `make` to GDS from an empty build on these commits, reached the
 ECO rounds (detailed route at -42.9 ps of setup and -28.7 ps of hold, as
 release 1.0's did before its rounds) and was stopped there when this work
-was committed, so no sign-off run, no `scripts/scan_en_hold.tcl` on a
-routed database and no views of the repaired RTL exist yet
+was committed, so no sign-off run and no views of the repaired RTL exist
+yet. `scripts/scan_en_hold.tcl` passes on its detailed route, with the hold
+from `scan_en` at +472.6 ps at SS, but has not run on a final database
 (runs/closure.rst, signoff/pending). No ECO script or patch is kept for
 release 1.0's database: the repairs are laid out by the full flow.
 
