@@ -1611,4 +1611,15 @@ routing.rst and closure.rst.
      - 3,829, 92, 27, 1, 1 and 0 after the second session's passes 0 to 5
      - 78,602
      - 
-     - 65 min: the first route session ended after 28 min with no access point on ``g_channel[3].g_bank[2].bank.entry0_addr[2]_reg/SE``, the second took 33 min; round 2 was under way when the run was stopped
+     - 65 min: the first route session ended after 28 min with no access point on ``g_channel[3].g_bank[2].bank.entry0_addr[2]_reg/SE``, the second took 33 min
+   * - release-10
+     - the same run, 12 threads
+     - ECO round 2, routed
+     - -16.2 (flow's extraction; ``template_store.apb_read_pf[1]`` into ``apb_regs.command_rdata``)
+     - -0.055
+     - +0.9 (worse of SS and FF); shift-mode +8.5
+     - 
+     - 350, 26, 11, 5, 5 and 0 after passes 0 to 5
+     - 78,624
+     - 
+     - 39 min, 30 of them the route; round 3 (SLVT free) had begun its repair when the run was stopped

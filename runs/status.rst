@@ -60,9 +60,9 @@ Open
   uncorrectable word resets the function) and the scan enable's window
   have no layout. Run release-10, to GDS from an empty build on these
   commits, stopped first in detailed placement (DPL-0036, mended in
-  0a73575) and then ran to ECO round 1 (global route -17.1 ps, detailed
-  route -42.9 ps of setup and -28.7 ps of hold), where it was stopped when
-  the work was committed. No sign-off run, views or routed own checks
+  0a73575) and then ran to ECO round 3 (global route -17.1 ps, detailed
+  route -42.9 ps, round 2 routed at -16.2 ps of setup and +0.9 ps of
+  hold), where it was stopped when the work was committed. No sign-off run, views or routed own checks
   exist for this RTL. ``scripts/scan_en_hold.tcl`` has run on the
   detailed placement and the detailed route (hold from ``scan_en``
   +472.6 ps at SS), not on a final database (signoff/pending).

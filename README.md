@@ -68,8 +68,8 @@ Control word is uncorrectable) and gives the scan enable a timed window of
 The testbench has a test for each repair that fails on the release 1.0 RTL
 and passes now, and `make ci` passes. The layout of this RTL is open: run
 release-10, `make` to GDS from an empty build on these commits, reached the
-ECO rounds (detailed route at -42.9 ps of setup and -28.7 ps of hold, as
-release 1.0's did before its rounds) and was stopped there when this work
+ECO rounds (-16.2 ps of setup and +0.9 ps of hold after round 2 of five,
+against -10.0 ps at that point in release-6) and was stopped there when this work
 was committed, so no sign-off run and no views of the repaired RTL exist
 yet. `scripts/scan_en_hold.tcl` passes on its detailed route, with the hold
 from `scan_en` at +472.6 ps at SS, but has not run on a final database
