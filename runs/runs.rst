@@ -1622,4 +1622,4 @@ routing.rst and closure.rst.
      - 350, 26, 11, 5, 5 and 0 after passes 0 to 5
      - 78,624
      - 
-     - 39 min, 30 of them the route; round 3 (SLVT free) had begun its repair when the run was stopped
+     - 39 min, 30 of them the route; round 3's repair, with SLVT free, reached +10.0 ps of setup and +2.8 ps of hold in its own timing (six VT swaps, 26 nets touched), and the run was stopped in its route session
