@@ -182,13 +182,27 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
 # that ends with status 4 stopped in rebuffering on a net (RSZ-0074), which
 # it adds to the round's skip list, and is run again with its own log, up
 # to eco(route_tries) times. A round whose input meets timing writes its
-# output in the repair session.
+# output in the repair session. A stage that was stopped resumes: the
+# rounds whose database and extraction are newer than the stage's content
+# stamp, that is, made from the same inputs, are kept, and the files of
+# every later round are removed before the first of them is run again.
 $(BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/objects/eco.stamp
-	rm -f $(BUILD)/5_3_eco_*.odb $(BUILD)/5_3_eco_*.spef $(BUILD)/5_3_eco_*.access $(BUILD)/5_3_eco_*.skip
 	rounds=$$($(SETTINGS) eco | awk '$$1 == "eco(rounds)" {print $$2}'); \
 	tries=$$($(SETTINGS) eco | awk '$$1 == "eco(route_tries)" {print $$2}'); \
 	test -n "$$rounds" -a -n "$$tries" || { echo "error: eco(rounds) or eco(route_tries) is not set"; exit 1; }; \
+	done_rounds=0; \
+	for round in $$(seq 1 $$rounds); do \
+	  [ $$done_rounds -eq $$((round - 1)) ] || break; \
+	  [ $(BUILD)/5_3_eco_$$round.odb -nt $(BUILD)/objects/eco.stamp ] && \
+	    [ $(BUILD)/5_3_eco_$$round.spef -nt $(BUILD)/5_3_eco_$$round.odb ] && done_rounds=$$round; \
+	done; \
+	for file in $(BUILD)/5_3_eco_*; do \
+	  [ -e "$$file" ] || continue; \
+	  n=$${file##*/5_3_eco_}; n=$${n%%[._-]*}; \
+	  [ "$$n" -le $$done_rounds ] 2>/dev/null || rm -f "$$file"; \
+	done; \
+	[ $$done_rounds -eq 0 ] || echo "ECO rounds 1 to $$done_rounds are newer than their stamp and are kept"; \
 	for round in $$(seq 1 $$rounds); do \
 	  try=0; repair=0; \
 	  while [ ! -f $(BUILD)/5_3_eco_$$round.odb ]; do \
