@@ -13,6 +13,7 @@ FLOW_DESIGN ?= flow/$(DESIGN)
 FLOW_LIB    := flow/lib
 SDC_FUNC    ?= constraints/func.sdc
 SDC_FLOW    ?= constraints/flow.sdc
+SDC_SHIFT   ?= constraints/shift.sdc
 
 json = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); v = d.get("$(1)") or ""; print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
 
@@ -34,7 +35,7 @@ export FLOW_THREADS = $(THREADS)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 SETTINGS = tclsh $(FLOW_LIB)/settings.tcl $(FLOW_DESIGN)/setup.tcl
 
-.PHONY: synth floorplan place_gp scan place place-image cts grt route eco final gds route-image views flow-ci FORCE
+.PHONY: synth floorplan place_gp scan place place-image cts grt route eco trim final gds route-image views flow-ci FORCE
 
 synth: $(BUILD)/1_synth.v $(BUILD)/reports/1_synth.checks
 floorplan: $(BUILD)/2_floorplan.odb
@@ -46,6 +47,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+trim: $(BUILD)/5_4_trim.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 route-image: $(BUILD)/route.png
@@ -128,8 +130,11 @@ $(BUILD)/objects/route.stamp: FORCE $(BUILD)/5_1_grt.odb
 $(BUILD)/objects/eco.stamp: FORCE $(BUILD)/5_2_route.odb
 	$(call stamp,$@,design libraries routing place layout route droute eco legalise,$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/spef_keep.py $(FLOW_LIB)/legalise.tcl $(FLOW_LIB)/regions.tcl $(STAGE_TCL) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(LAYOUT_SDC))
 
-$(BUILD)/objects/final.stamp: FORCE $(BUILD)/5_3_eco.odb
-	$(call stamp,$@,design libraries routing layout route fill,$(FLOW_LIB)/final.tcl $(STAGE_TCL) $(BUILD)/5_3_eco.odb $(LAYOUT_SDC))
+$(BUILD)/objects/trim.stamp: FORCE $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
+	$(call stamp,$@,design libraries layout trim,$(FLOW_LIB)/trim.tcl $(FLOW_LIB)/checks.tcl $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(SDC_FUNC) $(SDC_SHIFT))
+
+$(BUILD)/objects/final.stamp: FORCE $(BUILD)/5_4_trim.odb
+	$(call stamp,$@,design libraries routing layout route fill,$(FLOW_LIB)/final.tcl $(STAGE_TCL) $(BUILD)/5_4_trim.odb $(LAYOUT_SDC))
 
 # stages
 $(BUILD)/1_synth.v: $(BUILD)/objects/synth.stamp $(BUILD)/lib/.unpacked | $(BUILD)/logs $(BUILD)/reports
@@ -216,6 +221,33 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/objects/eco.stamp
 	  done; \
 	done; \
 	cp $(BUILD)/5_3_eco_$$rounds.odb $@
+
+# The last round's extraction, for the trim stage
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
+	rounds=$$($(SETTINGS) eco | awk '$$1 == "eco(rounds)" {print $$2}'); \
+	cp $(BUILD)/5_3_eco_$$rounds.spef $@
+
+# Sign-off timing trim (flow/lib/trim.tcl): SLVT swaps on the routed
+# database in sign-off's way of timing, one corner and one mode a session,
+# then hold in both modes at both corners and setup in shift at the slow
+# one, in three sessions side by side. The database keeps its name only
+# once every check passes.
+TRIM_ENV = FLOW_TRIM_SPEF=$(BUILD)/5_3_eco.spef
+$(BUILD)/5_4_trim.odb: $(BUILD)/objects/trim.stamp
+	rm -f $(BUILD)/5_4_trim_swap.odb
+	$(TRIM_ENV) FLOW_TRIM_STEP=swap FLOW_TRIM_MODE=func FLOW_TRIM_CORNER=slow FLOW_TRIM_SDC=$(SDC_FUNC) \
+	  $(OPENROAD) -log $(BUILD)/logs/5_4_trim_swap.log $(FLOW_LIB)/trim.tcl
+	pids=; \
+	for check in func:fast:$(SDC_FUNC) shift:fast:$(SDC_SHIFT) shift:slow:$(SDC_SHIFT); do \
+	  mode=$${check%%:*}; rest=$${check#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
+	  $(TRIM_ENV) FLOW_TRIM_STEP=check FLOW_TRIM_MODE=$$mode FLOW_TRIM_CORNER=$$corner FLOW_TRIM_SDC=$$sdc FLOW_THREADS=4 \
+	    openroad -exit -no_init -threads 4 -log $(BUILD)/logs/5_4_trim_$$mode-$$corner.log $(FLOW_LIB)/trim.tcl \
+	    > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	grep -h "^trim check" $(BUILD)/logs/5_4_trim_*-*.log; \
+	[ $$failed -eq 0 ] || { echo "error: $$failed of 3 trim check sessions failed (logs/5_4_trim_MODE-CORNER.log)"; exit 1; }
+	mv $(BUILD)/5_4_trim_swap.odb $@
 
 $(BUILD)/6_final.odb: $(BUILD)/objects/final.stamp
 	$(OPENROAD) -log $(BUILD)/logs/6_final.log $(FLOW_LIB)/final.tcl

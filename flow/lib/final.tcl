@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build/5_3_eco.odb
+read_db $build/5_4_trim.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 source $design(platform)/setRC.tcl

@@ -242,3 +242,12 @@ set eco(hold_passes) 3
 # met hold on the restored parasitics (+7.8 ps, run probe-12), but no such
 # round has been routed.
 set eco(mend_passes) 0
+
+# sign-off timing trim (flow/lib/trim.tcl)
+# Setup margin at SS in sign-off's own way of timing, one corner a session,
+# that SLVT swaps on the routed database reach for; run release-10 met setup
+# at +2.7 ps in the ECO rounds' two-corner timing and missed by 8.1 ps in
+# sign-off (signoff-13). The swap count is bounded so that a path that
+# swaps cannot mend stops the stage instead of spreading SLVT.
+set trim(setup_margin) 5.0
+set trim(max_swaps) 40
