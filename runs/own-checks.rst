@@ -420,6 +420,17 @@ extraction ``5_2_route.spef``, before the ECO rounds), on commit 8c03b1f
     scan_en_hold: pass
 
 The hold from ``scan_en`` is smallest at the slow corner, where the clock
-reaches the flops latest. The ECO rounds and the final stage of this RTL
-have not been run to the end, so the check has not run on a final
-database.
+reaches the flops latest. On release-10's final database (``6_final.odb``
+and ``6_final.spef`` after the trim stage, commit 86db722), as one of the
+own checks of ``make signoff`` beside signoff-14, it passes with the same
+worst endpoints::
+
+    corner check       slack  endpoints  worst
+    slow   hold        473.5      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE
+    slow   setup      1258.3      16598  scan_out[2]
+    fast   hold        682.1      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE
+    fast   setup      1676.4      16598  scan_out[2]
+    scan_en_hold: pass
+
+It read the same on the final database before the trim stage (beside
+signoff-13).

@@ -1623,3 +1623,47 @@ routing.rst and closure.rst.
      - 78,624
      - 
      - 39 min, 30 of them the route; round 3's repair, with SLVT free, reached +10.0 ps of setup and +2.8 ps of hold in its own timing (six VT swaps, 26 nets touched), and the run was stopped in its route session
+   * - release-10
+     - the same run continued on commit 7eeb7c9, whose ECO stage keeps rounds 1 and 2 (newer than the stage's content stamp) and runs round 3 again from its repair, then on 5ba36a8 (signoff/pending emptied), 12 threads
+     - ECO round 3, routed
+     - +2.7 (flow's extraction, two corners in one session; ``template_store.apb_read_pf[1]`` into ``apb_regs.command_rdata``)
+     - 0.0
+     - +2.8 (worse of SS and FF); shift-mode +8.5
+     - 
+     - 0 after the route's last pass
+     - 78,625
+     - 
+     - 45 min: repair 9 min (+10.0 ps, +2.8 ps, the same as in the stopped session), route 1,763 s; rounds 4 and 5 found nothing to repair (3 min each)
+   * - release-10
+     - the same run, final stage, stream and picture, 8 threads
+     - final
+     - 0.0 (flow's extraction)
+     - 0.0
+     - +2.8
+     - 
+     - 
+     - 78,625
+     - 
+     - 6 min
+   * - signoff-13
+     - release-10's sign-off run, ``signoff run signoff/simeulue_cse.toml --release -j 13`` on commit 5ba36a8, from a clone beside the working checkout
+     - sign-off with the release bars
+     - -8.1 (func SS, ``sts_valid`` into ``side_effect.init_drain[3]_reg``, 3 of 34,181 endpoints, 16.1 ps in all)
+     - -0.016
+     - 
+     - 
+     - drc and lvs pass; routing not reached
+     - 78,625
+     - 
+     - stopped by hand after 6,274 s, in its routing check: slack had failed and every other check that had reported passed (25); own checks pass, 8 of 8
+   * - release-10
+     - the same run continued on commit 86db722: the trim stage (``flow/lib/trim.tcl``) on ECO round 5's database, 8 threads for the swap session and 4 for each of the three check sessions
+     - trim
+     - +7.6 (func SS, sign-off's way of timing: one corner, the reference register nearest that corner's mean)
+     - 0.0
+     - +2.8 func FF, +8.5 shift FF, +21.7 shift SS, +14.7 func SS
+     - 
+     - 
+     - 78,625; four more cells swapped to SLVT
+     - 
+     - 4 min: -8.1 ps before the first swap, as in signoff-13

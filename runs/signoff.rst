@@ -618,3 +618,53 @@ scan_shift (8 chains of 2,024 to 2,025 flops), reset_x and
 reset_x_netlist. The hand-off views, the integration tables and the
 latency table were not regenerated from this database; they stay those
 of release 1.0.
+
+Signoff-13: release-10, commit 5ba36a8
+--------------------------------------
+
+``signoff run signoff/simeulue_cse.toml --release -j 13`` (signoff 1.6d),
+run by ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 5ba36a8
+in release-10's clone beside the working checkout, on the first final
+database of the RTL after release 1.0 (ECO rounds 1 and 2 of 0a73575,
+round 3 to 5 and the final stage of 5ba36a8, runs/closure.rst). It was
+stopped by hand after 6,274 s, in its routing check, once slack had
+failed, so it has no verdict line. What it had reported::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  design       14 of 14 items passed, 110 s
+    PASS  bench        16 of 16 items passed, 140 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 220 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    PASS  mutants      2 of 2 items passed, 398 s
+    PASS  gatesim      24 of 24 items passed, 534 s
+    PASS  rtl          7 of 7 items passed, 724 s
+    PASS  crossings    7 of 7 items passed, 1704 s
+    PASS  placement    4 of 4 items passed, 2510 s
+    PASS  parasitics   3 of 3 items passed, 2860 s
+    PASS  electrical   13 of 13 items passed, 2861 s
+    FAIL  slack        35 of 36 items passed, 2868 s
+    PASS  corners      11 of 11 items passed, 2873 s
+    PASS  lvs          7 of 7 items passed, 3771 s
+    PASS  drc          3 of 3 items passed, 4302 s
+    PASS  grid         7 of 7 items passed, 4336 s
+    PASS  power        4 of 4 items passed, 4619 s
+    PASS  exceptions   3 of 3 items passed, 5712 s
+    PASS  constrained  19 of 19 items passed, 5714 s
+    PASS  clocks       13 of 13 items passed, 5714 s
+    PASS  sdc          21 of 21 items passed, 5714 s
+    PASS  ir           2 of 2 items passed, 6138 s
+    PASS  macros       11 of 11 items passed, 6274 s
+
+The failing item::
+
+    fail setup/func/SS: -0.008058 ns (at least 0), sts_valid to side_effect.init_drain[3]_reg/D; 3 of 34181 endpoints miss, by 0.01608 ns in all
+
+The flow's timing of the same database read +13.6 ps on that path; the
+difference is the input budget's reference register, 576.3 ps at SS in
+the flow's two-corner session and 598.0 ps in sign-off's SS session
+(runs/closure.rst). The eight own checks beside it passed.
