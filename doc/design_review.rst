@@ -373,4 +373,8 @@ rows C1 to C8. Each row names the runs that followed it (runs/closure.rst).
        (runs/closure.rst); from commit a3a99d6 setup repair may use SLVT
        from ECO round 3 on (``eco(slvt_round)``), and two VT swaps met
        that path (probe-15, run release-8: +10.7 ps after the route).
-     - runs probe-15 and release-8, ``scripts/check_slvt.py``
+       From commit 86db722 the trim stage swaps cells to SLVT on the
+       paths below 5 ps in sign-off's way of timing; on run release-10
+       it swapped four, and the final database holds ten SLVT cells
+       (0.0% of 78,625).
+     - runs probe-15, release-8 and release-10, ``scripts/check_slvt.py``

@@ -192,5 +192,23 @@ word is uncorrectable resets nothing. Integrators of release 1.0 should
 not write INIT under traffic, should give code 4 only to SR-IOV Control,
 and should keep ``scan_en`` changing at least 1.0 ns after the ``clk``
 edge at the pin. Commit 6a415e2 repairs the three faults in the RTL, with
-a testbench test for each, and times the scan enable in that window, but
-its layout is not yet built or signed off, so it is not released.
+a testbench test for each, and times the scan enable in that window.
+
+Run release-10 laid that RTL out. It began as ``make`` from an empty build
+in a fresh clone of 6a415e2 and went on, in the same build, on commits
+0a73575 (a placement-region fix), 7eeb7c9 (an ECO stage that resumes at
+its first unfinished round), 5ba36a8 (signoff/pending emptied) and 86db722
+(the trim stage); each stage was run on inputs whose content equals that
+of 86db722, since the content stamps rerun a stage whenever its inputs
+change. Its first sign-off run, signoff-13, missed setup by 8.1 ps on
+``sts_valid``: the ECO rounds time both corners in one session and so
+take a port budget's reference register 21.7 ps earlier at SS than
+sign-off does. The trim stage times as sign-off does and swapped four
+cells to SLVT. The sign-off run on the trimmed database, signoff-14,
+ends in SIGNOFF FAIL with the release bars on the record check alone:
+the RTL repairs moved the count of endpoints under the SDC exceptions
+from 175, which release 1.0's signoff-10 recorded, to 171, and the 28
+other checks pass (runs/signoff.rst, runs/closure.rst). So this RTL is
+not signed off yet. Even with a pass it would not be a release, since
+release-10 was not one uninterrupted ``make signoff`` from an empty build
+on one commit, which a release after 1.0 needs (see above).

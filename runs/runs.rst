@@ -1667,3 +1667,25 @@ routing.rst and closure.rst.
      - 78,625; four more cells swapped to SLVT
      - 
      - 4 min: -8.1 ps before the first swap, as in signoff-13
+   * - release-10
+     - the same run, final stage, stream and picture again on the trim stage's database (commit 86db722), 8 threads
+     - final
+     - 0.0 (flow's extraction, two corners)
+     - 0.0
+     - +2.8
+     - 
+     - 
+     - 78,625
+     - 
+     - 7 min
+   * - signoff-14
+     - release-10's sign-off run after the trim stage, ``signoff run signoff/simeulue_cse.toml --release -j 13`` on commit 86db722, from a clone beside the working checkout
+     - sign-off with the release bars
+     - +7.6 (func SS, ``sts_valid`` into ``side_effect.init_drain[3]_reg``)
+     - 0.0
+     - +2.8 at FF, +14.7 at SS, both modes
+     - 
+     - drc, lvs and routing pass
+     - 78,625
+     - 12,932
+     - SIGNOFF FAIL on record alone (excepted_endpoints 171 against 175 in release 1.0's runs/signoff.csv); 28 pass, lock judged and passed; own checks pass, 8 of 8; 7,164 s

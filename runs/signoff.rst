@@ -668,3 +668,69 @@ The flow's timing of the same database read +13.6 ps on that path; the
 difference is the input budget's reference register, 576.3 ps at SS in
 the flow's two-corner session and 598.0 ps in sign-off's SS session
 (runs/closure.rst). The eight own checks beside it passed.
+
+Signoff-14: release-10 after the trim stage, commit 86db722
+-----------------------------------------------------------
+
+``signoff run signoff/simeulue_cse.toml --release -j 13`` (signoff 1.6d),
+run by ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 86db722
+in release-10's clone, which reran the final stage, the stream and the
+picture on the trim stage's database and then the sign-off run, with the
+own checks and the views beside it. It took 7,164 s to its last check.
+What it reported::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 89 s
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  bench        16 of 16 items passed, 174 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  equiv        6 of 6 items passed, 369 s
+    PASS  gatesim      24 of 24 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 711 s
+    PASS  rtl          7 of 7 items passed, 994 s
+    PASS  crossings    7 of 7 items passed, 1096 s
+    PASS  placement    4 of 4 items passed, 1486 s
+    PASS  lvs          7 of 7 items passed, 2660 s
+    PASS  grid         7 of 7 items passed, 2918 s
+    PASS  drc          3 of 3 items passed, 3116 s
+    PASS  power        4 of 4 items passed, 3191 s
+    PASS  electrical   13 of 13 items passed, 4549 s
+    PASS  parasitics   3 of 3 items passed, 4551 s
+    PASS  slack        36 of 36 items passed, 4553 s
+    PASS  corners      11 of 11 items passed, 4553 s
+    PASS  exceptions   3 of 3 items passed, 6051 s
+    PASS  constrained  19 of 19 items passed, 6051 s
+    PASS  clocks       13 of 13 items passed, 6052 s
+    PASS  sdc          21 of 21 items passed, 6052 s
+    PASS  macros       11 of 11 items passed, 6166 s
+    PASS  ir           2 of 2 items passed, 6559 s
+    PASS  routing      6 of 6 items passed, 7164 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 171, recorded as 175 (within 0.02)
+    SIGNOFF FAIL simeulue_cse (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but ``record`` passes. ``record`` compares the run's figures
+with runs/signoff.csv, which signoff-10 wrote for release 1.0; the count
+of endpoints under the SDC exceptions is now 171 against 175 there, more
+than the 2% that the check allows, since the RTL repairs changed the
+logic behind those exceptions. The other 16 recorded figures lie within
+2%. ``lock`` is judged and passes. Figures from its report: setup +7.6 ps
+at func SS (``sts_valid`` into ``side_effect.init_drain[3]_reg``),
++123.5 ps at TT, +172.6 ps at FF; hold +2.8 ps at FF
+(``g_channel[1].g_bank[2].bank.input_set[6]_reg`` into
+``merged_data[11]_reg``), +9.7 ps at TT, +14.7 ps at SS, the same in
+shift mode; clock slew 30.0 ps; IR drop 2.29% (16.05 mV); power 110.3 mW
+at TT, 100.5 mW of it in the SRAM models; 78,625 cells, 12,932 um2 of
+cell area, 1,389,897 um of wire, no router marker, no DRC error; bench
+2.000 accesses a cycle and 11 cycles of latency. The eight own checks
+pass beside it: floorplan, slvt (ten SLVT cells, 0.0% of 78,625),
+bank_paths (worst spine slack +79.1 ps, channel 0 distribution),
+scan_en_hold (+473.5 ps at SS), views, scan_shift (8 chains of 2,025 to
+2,026 flops), reset_x and reset_x_netlist.

@@ -2,14 +2,21 @@ Status
 ======
 
 What is closed and what is open, in more detail than the README, with the
-run behind each statement (runs/runs.rst). The release figures are those
-of run release-5 on commit 1fa6c44, on the database that run release-4
-built from an empty build on commit fa616aa; runs release-6 to release-9
-followed on later commits (runs/closure.rst).
+run behind each statement (runs/runs.rst). The figures of the RTL after
+release 1.0 are those of run release-10 and its sign-off run signoff-14 on
+commit 86db722. The release 1.0 figures are those of run release-5 on
+commit 1fa6c44, on the database that run release-4 built from an empty
+build on commit fa616aa (doc/release.rst).
 
 Closed
 ------
 
+* The trim stage (commit 86db722): signoff-13 on release-10's first
+  final database missed setup by 8.1 ps on ``sts_valid`` because the
+  flow's two-corner sessions take the port budgets' reference register
+  21.7 ps earlier at SS than sign-off; the stage times one corner and one
+  mode a session as sign-off does, swapped four cells to SLVT, and fails
+  when it cannot reach its margin (seen with ``trim(max_swaps)`` at 0).
 * The RTL repairs after release 1.0, each with a testbench test that fails
   on release 1.0's RTL and passes on commit 6a415e2 (runs ``init``,
   ``latency`` and ``ecc``), the reference model's rule for an FLR over an
@@ -54,22 +61,33 @@ Closed
 Open
 ----
 
-* The RTL after release 1.0 (commit 6a415e2: the INIT sweep waits for the
-  accesses accepted before the INIT write instead of holding them, only a
-  write that can start a sweep holds issue, and an FLR over an
-  uncorrectable word resets the function) and the scan enable's window
-  have no layout. Run release-10, to GDS from an empty build on these
-  commits, stopped first in detailed placement (DPL-0036, mended in
-  0a73575) and then ran to ECO round 3 (global route -17.1 ps, detailed
-  route -42.9 ps, round 2 routed at -16.2 ps of setup and +0.9 ps of
-  hold), where it was stopped when the work was committed. No sign-off run, views or routed own checks
-  exist for this RTL. ``scripts/scan_en_hold.tcl`` has run on the
-  detailed placement and the detailed route (hold from ``scan_en``
-  +472.6 ps at SS), not on a final database (signoff/pending).
-* The INIT count of commit 6a415e2 sits on the ``sts_valid`` input path
-  (-17.1 ps at the global route, not among the ten worst after the
-  detailed route). A version that counts a cycle late passes the bench
-  but has not been laid out.
+* The layout of the RTL after release 1.0 is not signed off: run
+  release-10 (begun from an empty build on 6a415e2, continued in the
+  same build on 0a73575, 7eeb7c9, 5ba36a8 and 86db722, every stage on
+  inputs equal in content to 86db722's) and its sign-off run signoff-14
+  end in SIGNOFF FAIL with the release bars on ``record`` alone:
+  ``excepted_endpoints`` is 171 against the 175 that release 1.0's
+  signoff-10 wrote to runs/signoff.csv. The 28 other checks pass: setup
+  +7.6 ps at func SS, hold +2.8 ps at FF and +14.7 ps at SS in both
+  modes, IR drop 2.29%, 110.3 mW, no DRC or router marker, LVS clean.
+  The eight own checks pass beside it, ``scan_en_hold`` among them
+  (+473.5 ps of hold from ``scan_en`` at SS, +682.1 ps at FF); the views
+  are written and read back, and doc/integration_tables.rst,
+  runs/latency.rst (11 cycles, every bank) and runs/bank_paths.txt
+  (worst +79.1 ps) come from this database. Next: renew the record with
+  ``signoff run --only exceptions --record`` and repeat the release run
+  on the same build.
+* ``make signoff`` from an empty build on one commit with the repaired RTL
+  has not been run uninterrupted, so that RTL has no tagged release; the
+  flow does not repeat exactly (run det-1).
+* The ECO rounds time both corners in one session, so their port budgets
+  stand up to about 20 ps from sign-off's at SS; the trim stage mends the
+  result on the routed database, not that cause.
+* The INIT count of commit 6a415e2 sits on the ``sts_valid`` input path:
+  -17.1 ps at the global route, and the worst path of signoff-13
+  (-8.1 ps) and of signoff-14 (+7.6 ps, after three SLVT swaps on it). A
+  version that counts a cycle late passes the bench but has not been
+  laid out.
 * The hand-off SDC of the ``shift`` mode holds ``scan_en`` by case
   analysis like the sign-off mode; its window is stated in the
   integration notes and timed by ``scripts/scan_en_hold.tcl`` only.
@@ -95,8 +113,9 @@ Open
   next step. The skip list itself has run only in probe-14.
 * Detailed placement is not repeatable (run det-1); dropping or
   replacing ``optimize_mirroring`` has not been tried.
-* The hold margin is thin: +3.4 ps at FF in both modes
-  (``g_channel[3].g_bank[2].bank.input_set[17]_reg``), inside the 4 to
+* The hold margin is thin: +2.8 ps at FF in both modes in signoff-14
+  (``g_channel[1].g_bank[2].bank.merged_data[11]_reg``; +3.4 ps in
+  release 1.0), inside the 4 to
   6 ps that flat timing at a top took from a block's hold elsewhere
   ('signoff help closing'); doc/integration.rst says so.
 * ``lock`` reads N/A in runs from a clone outside the folder that holds

@@ -10,78 +10,91 @@ It is one flat ASAP7 block, `simeulue_cse`, with a 1.0 GHz core clock and a
 the RTL is frozen at commit 988731e, with each change since in
 doc/interface.rst (section RTL freeze).
 
-<img src="runs/route.png" alt="routed layout of run release-4" width="240">
+<img src="runs/route.png" alt="routed layout of run release-10" width="240">
 
-The routed layout of run release-4: 16 state banks in two tiers of eight
+The routed layout of run release-10: 16 state banks in two tiers of eight
 along the north and south edges, their logic at the hub end of each
 channel, and the hub band between the tiers with the template macros, the
 PF register file and the issue logic.
 
 ## Targets and results
 
-The figures come from run release-5, `make signoff SIGNOFF_ARGS="--release
--j 13"` on commit 1fa6c44 (tag `v1.0`), whose sign-off run is signoff-11.
-It ran on the build of run release-4, `make signoff` from an empty build
-in a fresh clone of commit fa616aa, whose stages it found up to date:
-1fa6c44 only empties signoff/pending, which no stage reads
-(runs/signoff.rst, runs/closure.rst). Timing rests on the SRAMs'
-typical-only Liberty, so paths to and from the macros are estimates.
+The figures come from run release-10 on the RTL of commit 6a415e2 (the
+repairs after release 1.0), whose sign-off run is signoff-14, `make signoff
+SIGNOFF_ARGS="--release -j 13"` on commit 86db722. Release-10 began as
+`make` from an empty build in a fresh clone of 6a415e2 and went on in the
+same build on 0a73575, 7eeb7c9, 5ba36a8 and 86db722; every stage ran on
+inputs whose content equals 86db722's (runs/closure.rst, runs/signoff.rst).
+Timing rests on the SRAMs' typical-only Liberty, so paths to and from the
+macros are estimates. Release 1.0's figures (signoff-11, tag `v1.0`) are in
+doc/release.rst.
 
 | target | required | measured | run | status |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +9.6 ps at func SS (`evt_ready` into `side_effect.head_gate.icg`); met at every corner in both modes | signoff-11 | met |
-| hold | 8 ps uncertainty, the SRAMs' 50 ps | +3.4 ps at FF, +14.2 ps at SS, in func and shift | signoff-11 | met |
-| clock slew | 60 ps at TT | worst 44.0 ps; 13 of 13 items pass | signoff-11 | met |
-| slew, capacitance, fanout | the kit's limits at SS | no pin over; worst slew 270.2 ps against 320 ps, worst load 15.9 fF against 23.0 fF | signoff-11 | met |
-| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the last pass of ECO round 3; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | release-4, signoff-11 | met |
-| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-11 | met |
-| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on both netlists (runs/latency.rst) | signoff-11 | met |
-| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-11 | met |
-| per-bank spine slack at SS | all positive | worst +71.3 ps, channel 0 return (runs/bank_paths.txt) | release-5 | met |
-| SLVT share | at most 25% of cells | 0.0% of 78,408 | release-5 | met |
-| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | release-5 | met |
-| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`) | release-5 | met |
-| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,024 or 2,025 flops a chain; every bit of all eight chains shifts through on the final netlist | release-5 | met |
-| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | release-5 | met |
-| static IR drop | 3% per rail | 2.54%, 17.8 mV on VDD | signoff-11 | met |
-| power | estimate | 110.3 mW at TT on the workload, 100.5 mW of it in the SRAM models | signoff-11 | reported |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | mutants and coverage pass | signoff-11, CI | met |
-| size | about 50,000 cells (estimate) | 61,936 synthesised, 78,408 after the ECO rounds | release-4 | estimate corrected in doc/plan.rst |
-| run time | `make signoff` from an empty build within about 5 h | 3 h 25 min: 2 h 22 min to the sign-off run, 1 h 3 min of sign-off at 13 jobs (runs table) | release-4 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`): 28 checks pass, 6 have nothing to judge (lock among them, since the run's clone stands outside the folder of the locked files; `signoff lock` passes in the checkout) | signoff-11 | met |
+| core clock | 1.0 GHz at SS, 5% OCV, 25 ps setup uncertainty | +7.6 ps at func SS (`sts_valid` into `side_effect.init_drain[3]_reg`), +123.5 ps at TT, +172.6 ps at FF; met at every corner in both modes | signoff-14 | met |
+| hold | 8 ps uncertainty, the SRAMs' 50 ps | +2.8 ps at FF (`g_channel[1].g_bank[2].bank.merged_data[11]_reg`), +9.7 ps at TT, +14.7 ps at SS, in func and shift | signoff-14 | met |
+| clock slew | 60 ps at TT | worst 30.0 ps; 13 of 13 items pass | signoff-14 | met |
+| slew, capacitance, fanout | the kit's limits at SS | no pin over; worst slew 255.9 ps against 320 ps, worst load 15.6 fF against 23.0 fF | signoff-14 | met |
+| routing, DRC, LVS | a route to the router's end, no marker, no short or open | no marker after the route of ECO round 3; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | release-10, signoff-14 | met |
+| rtl, equiv | the final netlist matches the RTL | rtl 7 of 7, equiv 6 of 6 | signoff-14 | met |
+| latency | at most 12 cycles, every bank | 11 cycles for each of the 16 banks on the RTL and on the final netlist at four seeds (runs/latency.rst) | signoff-14 | met |
+| throughput | 2.0 accesses a cycle | 2.000 (bench `workload`) | signoff-14 | met |
+| per-bank spine slack at SS | all positive | worst +79.1 ps, channel 0 distribution (runs/bank_paths.txt) | release-10 | met |
+| SLVT share | at most 25% of cells | 0.0% of 78,625 (10 cells: six from ECO round 3, four from the trim stage) | release-10 | met |
+| outline | die 257.31 x 514.62 um, at most 132,420 um2 | 257.31 x 514.62 um, 132,417 um2 (`scripts/check_floorplan.py`) | release-10 | met |
+| pin edges, macro orientation, layers | plan | all held (`scripts/check_floorplan.py`) | release-10 | met |
+| scan | 8 chains within one flop, no chain ending on a synchroniser | 2,025 or 2,026 flops a chain; every bit of all eight chains shifts through on the final netlist | release-10 | met |
+| scan enable window | `scan_en` may change 1.0 to 4.0 ns after the `clk` edge | hold from `scan_en` +473.5 ps at SS, +682.1 ps at FF (`scripts/scan_en_hold.tcl`, own check; sign-off's modes hold `scan_en` constant) | release-10 | met |
+| reset | no X after reset, RTL and final netlist | `reset_x` passes on both | release-10 | met |
+| static IR drop | 3% per rail | 2.29%, 16.0 mV on VDD | signoff-14 | met |
+| power | estimate | 110.3 mW at TT on the workload, 100.5 mW of it in the SRAM models | signoff-14 | reported |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | mutants and coverage pass (two survivors, runs/mutants.rst) | signoff-14, CI | met |
+| size | about 50,000 cells (estimate) | 62,039 synthesised, 78,625 after the ECO rounds | release-10 | estimate corrected in doc/plan.rst |
+| run time | `make signoff` from an empty build within about 5 h | not measured for release-10, which was stopped and resumed; release-4 took 3 h 25 min (runs table) | release-4 | met on release 1.0 only |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL with the release bars, on the record check alone: 28 checks pass; `excepted_endpoints` is 171 against 175 in runs/signoff.csv, which release 1.0's signoff-10 wrote (the repaired RTL has four fewer endpoints under the SDC exceptions) | signoff-14 | open |
 
 ## Closed and open
 
-Signed off: release 1.0, commit 1fa6c44, tagged `v1.0`, passes sign-off
-with the release bars (run signoff-11) and every own check
-(doc/release.rst). Its database was built by run release-4, one
-uninterrupted `make signoff` from an empty build on commit fa616aa, which
-differs from 1fa6c44 only in a pending row. The targets table above gives
-that release's figures.
+Not yet signed off: the layout of the RTL after release 1.0. Commit
+6a415e2 repairs three faults of release 1.0 (an access accepted while INIT
+is written, the issue hold behind every VF Enable-coded write, and the FLR
+of a function whose Device Control word is uncorrectable) and gives the
+scan enable a timed window of 1.0 to 4.0 ns after the `clk` edge in place
+of its hold false path (doc/interface.rst, Changes after the freeze;
+doc/integration.rst, Scan). The testbench has a test for each repair that
+fails on the release 1.0 RTL and passes now, and `make ci` passes. Run
+release-10 laid it out. Its sign-off run signoff-14 on commit 86db722 meets
+every timing, electrical, layout, power and function check (28 pass, the
+figures above) and fails only `record`: the count of endpoints under the
+SDC exceptions is 171, where runs/signoff.csv, written by release 1.0's
+signoff-10, holds 175. The repairs changed that count, so the record is to
+be renewed (`signoff run --only exceptions --record`) and the release run
+repeated on the same build; that run has not been made. The eight own
+checks pass beside signoff-14 (runs/signoff.rst). Its first sign-off run,
+signoff-13, had missed setup by 8.1 ps on `sts_valid`, because the ECO
+rounds time both corners in one session and there take the port budgets'
+reference register 21.7 ps earlier at SS than sign-off does; the trim
+stage of commit 86db722 (`flow/lib/trim.tcl`) times as sign-off does and
+swapped four cells to SLVT (runs/closure.rst). The hand-off views were
+written and read back from this database, and doc/integration_tables.rst
+and runs/latency.rst are generated from it.
 
-Not signed off: the RTL on main. Commit 6a415e2 repairs three faults of
-release 1.0 (an access accepted while INIT is written, the issue hold
-behind every VF Enable-coded write, and the FLR of a function whose Device
-Control word is uncorrectable) and gives the scan enable a timed window of
-1.0 to 4.0 ns after the `clk` edge in place of its hold false path
-(doc/interface.rst, Changes after the freeze; doc/integration.rst, Scan).
-The testbench has a test for each repair that fails on the release 1.0 RTL
-and passes now, and `make ci` passes. The layout of this RTL is open: run
-release-10, `make` to GDS from an empty build on these commits, reached the
-ECO rounds (-16.2 ps of setup and +0.9 ps of hold after round 2 of five,
-against -10.0 ps at that point in release-6) and was stopped there when this work
-was committed, so no sign-off run and no views of the repaired RTL exist
-yet. `scripts/scan_en_hold.tcl` passes on its detailed route, with the hold
-from `scan_en` at +472.6 ps at SS, but has not run on a final database
-(runs/closure.rst, signoff/pending). No ECO script or patch is kept for
-release 1.0's database: the repairs are laid out by the full flow.
+Signed off and released: release 1.0, commit 1fa6c44, tag `v1.0`
+(signoff-11, doc/release.rst). Release-10 would not be a release even
+with a pass, since it was not one uninterrupted `make signoff` from an
+empty build on one commit: it began on 6a415e2 and went on in the same
+build on 0a73575, 7eeb7c9, 5ba36a8 and 86db722, each stage on inputs equal
+in content to 86db722's.
 
-Also open: `make signoff` from an empty build on one commit has reached
-SIGNOFF PASS only on v1.0's predecessor fa616aa; the flow does not repeat
-exactly (run det-1), so such a run can end elsewhere in the ECO rounds
-(run release-6). The thin hold margin (+3.4 ps at FF in release 1.0), and
-review rows C1 and C2 (doc/design_review.rst). runs/status.rst gives the
-detail.
+Also open: `make signoff` from an empty build on the head, to release
+this RTL; the flow does not repeat exactly (detailed placement, run
+det-1). The ECO rounds still time both corners in one session, so their
+port budgets stand up to about 20 ps from sign-off's; the trim stage
+mends the result. The hold margin is thin (+2.8 ps at FF, inside a
+bank). The hand-off SDC of the `shift` mode holds `scan_en` by case
+analysis like sign-off's, so the window is timed by
+`scripts/scan_en_hold.tcl` alone. Review rows C1 and C2
+(doc/design_review.rst). runs/status.rst gives the detail.
 
 ## Building and testing
 
@@ -97,7 +110,7 @@ ends with a line of passed and failed checks.
 | target | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, pins, power grid, global placement, scan insertion and detailed placement into `build/simeulue_cse/` |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the clock trees, global route with repair, detailed route, the ECO rounds on the routed wires, fill and extraction, the GDS stream |
+| `make cts`, `grt`, `route`, `eco`, `trim`, `final`, `gds` | the clock trees, global route with repair, detailed route, the ECO rounds on the routed wires, the sign-off timing trim (SLVT swaps, timed one corner and one mode a session as sign-off times), fill and extraction, the GDS stream |
 | `make views` | the hand-off views in `build/simeulue_cse/views/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
 | `make signoff` | every stage to GDS, then the whole sign-off run, with the hand-off views, their read-back and the project's own checks beside it (`scripts/signoff_all.sh`) |
 | `make bench` | the function group of the sign-off command |
