@@ -208,7 +208,9 @@ cells to SLVT. The sign-off run on the trimmed database, signoff-14,
 ends in SIGNOFF FAIL with the release bars on the record check alone:
 the RTL repairs moved the count of endpoints under the SDC exceptions
 from 175, which release 1.0's signoff-10 recorded, to 171, and the 28
-other checks pass (runs/signoff.rst, runs/closure.rst). So this RTL is
-not signed off yet. Even with a pass it would not be a release, since
+other checks pass (runs/signoff.rst, runs/closure.rst). The record was
+renewed afterwards (run record-14, ``--only exceptions --record``), but
+the release run has not been repeated, so this RTL is not signed off
+yet. Even with a pass it would not be a release, since
 release-10 was not one uninterrupted ``make signoff`` from an empty build
 on one commit, which a release after 1.0 needs (see above).

@@ -4,7 +4,7 @@ simeulue_cse,bench_latency_cycles,11
 simeulue_cse,cell_area_um2,12927.4
 simeulue_cse,core_area_um2,130203
 simeulue_cse,die_area_um2,132417
-simeulue_cse,excepted_endpoints,175
+simeulue_cse,excepted_endpoints,171
 simeulue_cse,exceptions,9
 simeulue_cse,hold_slack_ns,0.003442
 simeulue_cse,max_delays_ns,6.5

@@ -74,9 +74,10 @@ Open
   (+473.5 ps of hold from ``scan_en`` at SS, +682.1 ps at FF); the views
   are written and read back, and doc/integration_tables.rst,
   runs/latency.rst (11 cycles, every bank) and runs/bank_paths.txt
-  (worst +79.1 ps) come from this database. Next: renew the record with
-  ``signoff run --only exceptions --record`` and repeat the release run
-  on the same build.
+  (worst +79.1 ps) come from this database. The record was then renewed by
+  ``signoff run --only exceptions --record`` on the same database (run
+  record-14: 171 excepted endpoints written to runs/signoff.csv);
+  the release run has not been repeated on this build, which is next.
 * ``make signoff`` from an empty build on one commit with the repaired RTL
   has not been run uninterrupted, so that RTL has no tagged release; the
   flow does not repeat exactly (run det-1).

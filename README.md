@@ -67,9 +67,8 @@ release-10 laid it out. Its sign-off run signoff-14 on commit 86db722 meets
 every timing, electrical, layout, power and function check (28 pass, the
 figures above) and fails only `record`: the count of endpoints under the
 SDC exceptions is 171, where runs/signoff.csv, written by release 1.0's
-signoff-10, holds 175. The repairs changed that count, so the record is to
-be renewed (`signoff run --only exceptions --record`) and the release run
-repeated on the same build; that run has not been made. The eight own
+signoff-10, holds 175. The repairs changed that count; the record was then
+renewed by `signoff run --only exceptions --record` on the same database (run record-14: exceptions passes, 9 exceptions over 171 endpoints, written to runs/signoff.csv); the release run has not yet been repeated on this build. The eight own
 checks pass beside signoff-14 (runs/signoff.rst). Its first sign-off run,
 signoff-13, had missed setup by 8.1 ps on `sts_valid`, because the ECO
 rounds time both corners in one session and there take the port budgets'
