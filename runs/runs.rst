@@ -1690,7 +1690,7 @@ routing.rst and closure.rst.
      - 12,932
      - SIGNOFF FAIL on record alone (excepted_endpoints 171 against 175 in release 1.0's runs/signoff.csv); 28 pass, lock judged and passed; own checks pass, 8 of 8; 7,164 s
    * - record-14
-     - ``signoff run signoff/simeulue_cse.toml --only exceptions --record -j 13`` on commit 918ad12's database (release-10 after the trim), in release-10's clone, own output folder
+     - ``signoff run signoff/simeulue_cse.toml --only exceptions --record -j 13`` on commit 86db722 in release-10's clone, on its trimmed final database, own output folder
      - record renewal
      - 
      - 
