@@ -503,6 +503,10 @@ completes with CA (configuration) or is dropped (status-set), without a
 write-back. The error-injection registers flip chosen bits of the word
 written back by the next slot write issued after ARM is set, in acceptance
 order (a configuration write before a status-set accepted in the same cycle).
+If that write finds an uncorrectable word, it writes nothing back and ARM stays
+set; the slot writes issued in the next seven cycles, and a status-set issued
+in the same cycle, go without the flip, and the first slot write issued after
+them takes it.
 Configuration writes and status-sets to a slot both count, a write with no
 enabled byte included (it writes back the old word).
 
@@ -575,7 +579,7 @@ is in reset.
    * - 0x0014
      - INJECT_HIGH
      - RW
-     - [6:0] bits 32 to 38 of the codeword to flip, bit 31 ARM; ARM clears once the next slot word is written with the flip applied
+     - [6:0] bits 32 to 38 of the codeword to flip, bit 31 ARM; ARM clears once a slot word is written with the flip applied (section Errors)
    * - 0x0018
      - ECC_COUNT
      - RO, any write clears

@@ -568,9 +568,9 @@ operation. Only the function sweeps make operations wait at issue.
 
 An uncorrectable read completes with completer abort and writes nothing back.
 A status-set that meets one is dropped. The error-injection registers flip
-chosen codeword bits of the next slot word written by a configuration write or
-a status-set, so the testbench can make single and double errors. Sweep writes
-are not injected.
+chosen codeword bits of a slot word written by a configuration write or a
+status-set, as the interface specification (section Errors) gives, so the
+testbench can make single and double errors. Sweep writes are not injected.
 
 Clocks, resets and test
 -----------------------
