@@ -205,12 +205,14 @@ change. Its first sign-off run, signoff-13, missed setup by 8.1 ps on
 take a port budget's reference register 21.7 ps earlier at SS than
 sign-off does. The trim stage times as sign-off does and swapped four
 cells to SLVT. The sign-off run on the trimmed database, signoff-14,
-ends in SIGNOFF FAIL with the release bars on the record check alone:
-the RTL repairs moved the count of endpoints under the SDC exceptions
-from 175, which release 1.0's signoff-10 recorded, to 171, and the 28
-other checks pass (runs/signoff.rst, runs/closure.rst). The record was
-renewed afterwards (run record-14, ``--only exceptions --record``), but
-the release run has not been repeated, so this RTL is not signed off
-yet. Even with a pass it would not be a release, since
-release-10 was not one uninterrupted ``make signoff`` from an empty build
-on one commit, which a release after 1.0 needs (see above).
+failed only the record check, since the RTL repairs moved the count of
+endpoints under the SDC exceptions from 175, which release 1.0's
+signoff-10 recorded, to 171; run record-14 renewed that figure. Signoff-15,
+``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 33ba46f in the
+same build, found every stage up to date and ends in SIGNOFF PASS with the
+release bars: 29 checks pass, and every figure equals signoff-14's
+(setup +7.6 ps at func SS, hold +2.8 ps at FF, IR drop 2.29%, 110.3 mW;
+runs/signoff.rst, runs/closure.rst). The repaired RTL is therefore signed
+off on release-10's database. It carries no release tag, since release-10
+was not one uninterrupted ``make signoff`` from an empty build on one
+commit, which a release after 1.0 needs (see above).

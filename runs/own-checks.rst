@@ -422,8 +422,9 @@ extraction ``5_2_route.spef``, before the ECO rounds), on commit 8c03b1f
 The hold from ``scan_en`` is smallest at the slow corner, where the clock
 reaches the flops latest. On release-10's final database (``6_final.odb``
 and ``6_final.spef`` after the trim stage, commit 86db722), as one of the
-own checks of ``make signoff`` beside signoff-14, it passes with the same
-worst endpoints::
+own checks of ``make signoff`` beside signoff-14 and again beside
+signoff-15 (commit 33ba46f), it passes with the same worst endpoints and
+the same figures in both::
 
     corner check       slack  endpoints  worst
     slow   hold        473.5      16598  g_channel[1].g_bank[1].bank.access_set[23]_reg/SE

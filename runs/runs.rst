@@ -1700,3 +1700,14 @@ routing.rst and closure.rst.
      - 
      - 
      - exceptions passes (9 exceptions over 171 endpoints); record N/A, three figures written to runs/signoff.csv; 3,212 s
+   * - signoff-15
+     - ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 33ba46f in release-10's clone and build (runs/signoff.csv as renewed by record-14, signoff/pending empty); the content stamps found every stage up to date
+     - sign-off with the release bars
+     - +7.6 (func SS, ``sts_valid`` into ``side_effect.init_drain[3]_reg``)
+     - 0.0
+     - +2.8 at FF, +14.7 at SS, both modes
+     - 
+     - drc, lvs and routing pass
+     - 78,625
+     - 12,932
+     - SIGNOFF PASS: 29 pass, record 17 of 17, lock judged and passed; own checks pass, 8 of 8; every figure of report.json equal to signoff-14's but the RTL simulation time; 7,190 s

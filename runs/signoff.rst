@@ -734,3 +734,68 @@ pass beside it: floorplan, slvt (ten SLVT cells, 0.0% of 78,625),
 bank_paths (worst spine slack +79.1 ps, channel 0 distribution),
 scan_en_hold (+473.5 ps at SS), views, scan_shift (8 chains of 2,025 to
 2,026 flops), reset_x and reset_x_netlist.
+
+Signoff-15: release-10 with the renewed record, commit 33ba46f
+--------------------------------------------------------------
+
+``signoff run signoff/simeulue_cse.toml --release -j 13`` (signoff 1.6d),
+run by ``make signoff SIGNOFF_ARGS="--release -j 13"`` on commit 33ba46f
+in release-10's clone and build. Between 86db722 and 33ba46f only records
+changed: runs/signoff.csv (renewed by run record-14) and signoff/pending
+(empty). The content stamps found every stage up to date, so no stage
+ran again; the sign-off run read the trimmed final database that
+signoff-14 read, with the own checks and the views beside it. It took
+7,190 s to its last check. What it reported::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 138 s
+    PASS  design       14 of 14 items passed, 140 s
+    PASS  structure    7 of 7 items passed, 156 s
+    PASS  bench        16 of 16 items passed, 241 s
+    PASS  coverage     3 of 3 items passed, 274 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 466 s
+    PASS  crossings    7 of 7 items passed, 717 s
+    PASS  mutants      2 of 2 items passed, 806 s
+    PASS  gatesim      24 of 24 items passed, 809 s
+    PASS  placement    4 of 4 items passed, 975 s
+    PASS  rtl          7 of 7 items passed, 1300 s
+    PASS  lvs          7 of 7 items passed, 1382 s
+    PASS  grid         7 of 7 items passed, 1615 s
+    PASS  drc          3 of 3 items passed, 2465 s
+    PASS  macros       11 of 11 items passed, 3652 s
+    PASS  power        4 of 4 items passed, 3880 s
+    PASS  electrical   13 of 13 items passed, 4131 s
+    PASS  parasitics   3 of 3 items passed, 4134 s
+    PASS  corners      11 of 11 items passed, 4136 s
+    PASS  slack        36 of 36 items passed, 4138 s
+    PASS  ir           2 of 2 items passed, 5655 s
+    PASS  constrained  19 of 19 items passed, 6454 s
+    PASS  exceptions   3 of 3 items passed, 6454 s
+    PASS  clocks       13 of 13 items passed, 6454 s
+    PASS  sdc          21 of 21 items passed, 6455 s
+    PASS  routing      6 of 6 items passed, 7190 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS simeulue_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passes, ``record`` with 17 of 17 figures within 2% of
+runs/signoff.csv, and ``lock`` is judged and passes. Every figure in its
+report.json equals signoff-14's but the RTL simulation time (28.7 s
+against 27.2 s): setup +7.6 ps at func SS (``sts_valid`` into
+``side_effect.init_drain[3]_reg``), +123.5 ps at TT, +172.6 ps at FF;
+hold +2.8 ps at FF (``g_channel[1].g_bank[2].bank.merged_data[11]_reg``),
++9.7 ps at TT, +14.7 ps at SS, the same in shift mode; IR drop 2.29%
+(16.05 mV); power 110.3 mW at TT, 100.5 mW of it in the SRAM models;
+78,625 cells, 12,932 um2 of cell area, 1,389,897 um of wire, no router
+marker, no DRC error; 68,628 timed endpoints, 9 exceptions over 171
+endpoints; bench 2.000 accesses a cycle and 11 cycles of latency. The
+eight own checks pass beside it with the figures of signoff-14: floorplan,
+slvt (ten SLVT cells, 0.0% of 78,625), bank_paths (worst spine slack
++79.1 ps, channel 0 distribution), scan_en_hold (+473.5 ps at SS,
++682.1 ps at FF), views, scan_shift (8 chains of 2,025 to 2,026 flops),
+reset_x and reset_x_netlist.

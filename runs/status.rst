@@ -3,14 +3,30 @@ Status
 
 What is closed and what is open, in more detail than the README, with the
 run behind each statement (runs/runs.rst). The figures of the RTL after
-release 1.0 are those of run release-10 and its sign-off run signoff-14 on
-commit 86db722. The release 1.0 figures are those of run release-5 on
+release 1.0 are those of run release-10 and its sign-off run signoff-15 on
+commit 33ba46f. The release 1.0 figures are those of run release-5 on
 commit 1fa6c44, on the database that run release-4 built from an empty
 build on commit fa616aa (doc/release.rst).
 
 Closed
 ------
 
+* Sign-off of the RTL after release 1.0: ``make signoff
+  SIGNOFF_ARGS="--release -j 13"`` on commit 33ba46f in release-10's
+  build (run signoff-15) found every stage up to date (release-10 began
+  from an empty build on 6a415e2 and went on in the same build on
+  0a73575, 7eeb7c9, 5ba36a8 and 86db722, every stage on inputs equal in
+  content to 33ba46f's) and ends in SIGNOFF PASS with the release bars:
+  29 checks pass, record 17 of 17 against runs/signoff.csv as renewed by
+  run record-14 (171 excepted endpoints, where release 1.0 had 175), lock
+  judged and passed. Setup +7.6 ps at func SS, hold +2.8 ps at FF and
+  +14.7 ps at SS in both modes, IR drop 2.29%, 110.3 mW, no DRC or router
+  marker, LVS clean; every figure equals signoff-14's on the same
+  database. The eight own checks pass beside it, ``scan_en_hold`` among
+  them (+473.5 ps of hold from ``scan_en`` at SS, +682.1 ps at FF); the
+  views are written and read back, and doc/integration_tables.rst,
+  runs/latency.rst (11 cycles, every bank) and runs/bank_paths.txt
+  (worst +79.1 ps) come from this database.
 * The trim stage (commit 86db722): signoff-13 on release-10's first
   final database missed setup by 8.1 ps on ``sts_valid`` because the
   flow's two-corner sessions take the port budgets' reference register
@@ -61,32 +77,16 @@ Closed
 Open
 ----
 
-* The layout of the RTL after release 1.0 is not signed off: run
-  release-10 (begun from an empty build on 6a415e2, continued in the
-  same build on 0a73575, 7eeb7c9, 5ba36a8 and 86db722, every stage on
-  inputs equal in content to 86db722's) and its sign-off run signoff-14
-  end in SIGNOFF FAIL with the release bars on ``record`` alone:
-  ``excepted_endpoints`` is 171 against the 175 that release 1.0's
-  signoff-10 wrote to runs/signoff.csv. The 28 other checks pass: setup
-  +7.6 ps at func SS, hold +2.8 ps at FF and +14.7 ps at SS in both
-  modes, IR drop 2.29%, 110.3 mW, no DRC or router marker, LVS clean.
-  The eight own checks pass beside it, ``scan_en_hold`` among them
-  (+473.5 ps of hold from ``scan_en`` at SS, +682.1 ps at FF); the views
-  are written and read back, and doc/integration_tables.rst,
-  runs/latency.rst (11 cycles, every bank) and runs/bank_paths.txt
-  (worst +79.1 ps) come from this database. The record was then renewed by
-  ``signoff run --only exceptions --record`` on the same database (run
-  record-14: 171 excepted endpoints written to runs/signoff.csv);
-  the release run has not been repeated on this build, which is next.
 * ``make signoff`` from an empty build on one commit with the repaired RTL
-  has not been run uninterrupted, so that RTL has no tagged release; the
-  flow does not repeat exactly (run det-1).
+  has not been run uninterrupted, so the signed-off layout of that RTL
+  has no release tag; the flow does not repeat exactly (run det-1).
 * The ECO rounds time both corners in one session, so their port budgets
   stand up to about 20 ps from sign-off's at SS; the trim stage mends the
   result on the routed database, not that cause.
 * The INIT count of commit 6a415e2 sits on the ``sts_valid`` input path:
   -17.1 ps at the global route, and the worst path of signoff-13
-  (-8.1 ps) and of signoff-14 (+7.6 ps, after three SLVT swaps on it). A
+  (-8.1 ps) and of signoff-14 and signoff-15 (+7.6 ps, after three SLVT
+  swaps on it). A
   version that counts a cycle late passes the bench but has not been
   laid out.
 * The hand-off SDC of the ``shift`` mode holds ``scan_en`` by case
@@ -114,7 +114,7 @@ Open
   next step. The skip list itself has run only in probe-14.
 * Detailed placement is not repeatable (run det-1); dropping or
   replacing ``optimize_mirroring`` has not been tried.
-* The hold margin is thin: +2.8 ps at FF in both modes in signoff-14
+* The hold margin is thin: +2.8 ps at FF in both modes in signoff-15
   (``g_channel[1].g_bank[2].bank.merged_data[11]_reg``; +3.4 ps in
   release 1.0), inside the 4 to
   6 ps that flat timing at a top took from a block's hold elsewhere
